@@ -243,22 +243,26 @@ foreach k [lsort -integer [dict keys $chains]] {
   $buffer setPlacementStatus PLACED
 }
 
-# Tie cells that drove only the scan outputs
+# Cells that drove only the scan outputs: synthesis ties each output low through a tie
+# cell or a buffer from a constant net. Left in place, the old net keeps the port's name
+# in the written netlist, which then has two drivers on the port.
 foreach net [lsort -unique $tie_nets] {
   set loads [llength [$net getBTerms]]
-  set ties {}
+  set drivers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      lappend ties [$iterm getInst]
+    if {[$iterm isOutputSignal] && [regexp {^(TIE|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend drivers [$iterm getInst]
     } else {
       incr loads
     }
   }
   if {$loads == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
+    foreach driver $drivers {
+      odb::dbInst_destroy $driver
     }
     odb::dbNet_destroy $net
+  } else {
+    error "scan_stitch: [$net getName] still has loads besides the scan output"
   }
 }
 

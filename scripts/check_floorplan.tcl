@@ -285,7 +285,7 @@ proc check_pins {} {
 
 # Scan chains
 # A chain runs from scan_in[k] to scan_out[k] through each scan flop's SI and QN, and may pass
-# buffers, inverters and lockup latches on the way.
+# buffers, inverters and lockup latches on the way (hold repair strings up to a few dozen).
 proc scan_flop {inst} {
   return [expr {[[$inst getMaster] findMTerm SI] ne "NULL"}]
 }
@@ -306,7 +306,7 @@ proc chain_next {net depth} {
     set inst [$iterm getInst]
     if {[scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[pass_through $inst] && [[$iterm getMTerm] getName] in {A D} && $depth < 8} {
+    } elseif {[pass_through $inst] && [[$iterm getMTerm] getName] in {A D} && $depth < 64} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           set found [concat $found [chain_next [$out getNet] [expr {$depth + 1}]]]

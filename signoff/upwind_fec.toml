@@ -108,6 +108,25 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
+# Ports that the register map leaves unused
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY (interface, AXI4-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are ignored (interface, AXI4-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]",
+  "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]",
+  "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]",
+  "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable field lies above bit 15 (interface, register table)"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/8_final.odb"

@@ -872,6 +872,10 @@ module upwind_fec_tb;
   int axi_fall_cycle = 0;
   int axi_rise_cycle = -1000000;
 
+  // Core outputs are judged from the end of the power-on reset, since the registers hold any
+  // value until the synchronized reset reaches them
+  bit core_started = 1'b0;
+
   function automatic bit core_uncertain();
     return !core_rst_n || int'(cycle) - core_rise_cycle < 4;
   endfunction
@@ -967,6 +971,9 @@ module upwind_fec_tb;
       sb_word = 0;
       eg_was_stalled = 1'b0;
     end
+    if (!core_started) begin
+      return;
+    end
     if (eg_was_stalled && !core_uncertain()) begin
       if (!eg_valid || eg_data != eg_stalled_data || eg_last != eg_stalled_last) begin
         fail("eg_valid, eg_data or eg_last changed while eg_ready was 0");
@@ -1035,6 +1042,9 @@ module upwind_fec_tb;
     int behind;
     if (core_quiet_window() && (arq_req_valid || arq_peer_valid)) begin
       fail("arq_req_valid or arq_peer_valid is 1 during a core reset");
+    end
+    if (!core_started) begin
+      return;
     end
     if (arq_req_valid) begin
       if ($isunknown({arq_req_nak, arq_req_seq})) begin
@@ -1309,6 +1319,7 @@ module upwind_fec_tb;
     end
     if (core_rst_n === 1'b0 && next_core_rst_n) begin
       core_rise_cycle = int'(cycle);
+      core_started = 1'b1;
     end
     if (axi_rst_n === 1'b1 && !next_axi_rst_n) begin
       axi_fall_cycle = int'(cycle);
