@@ -1,12 +1,10 @@
-# Gated branches hung higher on the tree (sourced by cts.tcl)
+# The divider's branch hung on the core tree, and the domain reports (sourced by cts.tcl)
 
-# The tree builder treats each clock gate as a sink at the leaf level, so every flop behind a
-# gate arrives one gate and one subtree later than the free flops. Balancing that inside the
-# builder pads the free flops with delay chains, to about 800 ps at SS. Instead, each gate's
-# clock pin is moved to the tree net whose arrival plus the gate's own insertion meets the
-# mean arrival of its parent domain. Deeper gates go first, so that a parent's insertion is
-# measured with its children already moved. The decoder's gate, whose branch is the deepest,
-# hangs on the root net, and the rest of the core tree is delayed to meet it.
+# The AXI registers sit behind the divider's gate, so they arrive one gate and one subtree
+# later than the core registers. The gate's clock pin is moved to the core tree net whose
+# arrival plus the gate's own insertion meets the mean arrival of the core registers. The
+# macros' own gate clones are hung the same way, to clock the macros 40 ps ahead of the
+# registers, since the macros' inputs need about 50 ps of hold at every corner.
 
 set balance_reach 100.0
 array unset balance_taps
@@ -128,7 +126,7 @@ proc domain_target {domain} {
 # from arrivals that are up to date. The two gates of the clock and reset unit drive whole
 # domains: they are judged from their own subtree's root buffer and move next to the
 # chosen net's driver.
-proc plan_gate {gate movable} {
+proc plan_gate {gate movable {lead 0.0}} {
   global gate_parent domain_nets balance_reach balance_wire_ps_per_um balance_taps
   set inst [get_cells $gate]
   set clock_pin [get_pins -of_objects $inst -filter "lib_pin_name==CLK"]
@@ -138,7 +136,7 @@ proc plan_gate {gate movable} {
     error "clock balance: no clock arrival at $gate"
   }
   set insertion [expr {$behind - $here}]
-  set target [expr {[domain_target $gate_parent($gate)] - $insertion}]
+  set target [expr {[domain_target $gate_parent($gate)] - $lead - $insertion}]
   lassign [pin_location $clock_pin] gate_x gate_y
   if {$movable} {
     set output [get_pins -of_objects $inst -filter "direction==output"]
@@ -202,98 +200,26 @@ proc apply_plan {plan} {
 }
 
 # Gates of one depth are planned on one timing update and then moved together
-proc hang_gates {gates} {
+proc hang_gates {gates movable {lead 0.0}} {
   update_arrivals
-  set plans [lmap gate $gates { plan_gate $gate [string match u_clkrst.* $gate] }]
+  set plans [lmap gate $gates { plan_gate $gate $movable $lead }]
   foreach plan $plans {
     apply_plan $plan
   }
   estimate_parasitics -placement
 }
 
-# The root net: the first net after the trunk that has more than one load
-proc root_net {} {
-  set net [get_nets core_clk]
-  while {1} {
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {[llength $loads] != 1} {
-      return $net
-    }
-    set inst [get_cells -of_objects [lindex $loads 0]]
-    if {![string match BUFx* [get_property $inst ref_name]]} {
-      return $net
-    }
-    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
-  }
-}
-
-proc hang_on_root {gate} {
-  global dbu
-  set net [root_net]
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  lassign [pin_location $driver] x y
-  set db_inst [sta::sta_to_db_inst [get_cells $gate]]
-  set db_pin [$db_inst findITerm CLK]
-  $db_pin disconnect
-  $db_pin connect [sta::sta_to_db_net $net]
-  $db_inst setLocation [expr {round($x * $dbu)}] [expr {round(($y + 1.0) * $dbu)}]
-  $db_inst setPlacementStatus PLACED
-  puts "clock balance: $gate hung on the root net [get_full_name $net]"
-}
-
-# Delay buffers between the root net and the rest of the core tree, until the free flops
-# come within 30 ps of the decoder's branch, which moves too as the root net's load changes
-proc pad_core_tree {decoder_gate} {
-  global domain_sinks
-  set step 0
-  while {1} {
-    trace_tree
-    set free [mean_arrival $domain_sinks(port)]
-    set target [mean_arrival [sinks_behind $decoder_gate]]
-    if {$free >= $target - 30.0 || $step >= 12} {
-      break
-    }
-    set net [root_net]
-    set loads {}
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend loads $pin
-      }
-    }
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    lassign [pin_location $driver] x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [get_full_name $net] -load_pins $loads \
-      -location [list $x [expr {$y + 0.27}]] -buffer_name clkpad_$step -net_name clkpad_net_$step
-    estimate_parasitics -placement
-    incr step
-  }
-  puts [format "clock balance: %d delay buffers below the root, free flops at %.0f ps, decoder branch at %.0f ps" \
-    $step $free $target]
-}
-
-proc balance_gates {} {
-  global gate_depth
-  set decoder_gate u_clkrst.u_decoder_clock_gate.u_icg
+# A macro gate taps only nets close by: a long wire to an upper net slows that net's
+# whole subtree (109 ps on the latest registers with a reach of 100 um)
+proc balance_gates {gates macro_gates macro_lead} {
+  global balance_reach
   trace_tree
-  set depths [lsort -integer -decreasing -unique [lmap gate [array names gate_depth] { set gate_depth($gate) }]]
-  foreach depth $depths {
-    if {$depth >= 2} {
-      hang_gates [lmap gate [array names gate_depth] {
-        if {$gate_depth($gate) != $depth} continue
-        set gate
-      }]
-    }
-  }
-
-  hang_on_root $decoder_gate
-  estimate_parasitics -placement
-  pad_core_tree $decoder_gate
-
+  hang_gates $gates 1
   trace_tree
-  hang_gates [lmap gate [array names gate_depth] {
-    if {$gate_depth($gate) != 1 || $gate eq $decoder_gate} continue
-    set gate
-  }]
+  set reach $balance_reach
+  set balance_reach 30.0
+  hang_gates $macro_gates 0 $macro_lead
+  set balance_reach $reach
 }
 
 proc report_domains {label} {
@@ -306,6 +232,12 @@ proc report_domains {label} {
       continue
     }
     puts [format "clock balance %s: %-40s %5d sinks, %.0f to %.0f ps, mean %.0f ps" $label $domain \
+      [llength $values] [lindex $values 0] [lindex $values end] [mean $values]]
+  }
+  foreach {group pins} [list "free registers" $domain_sinks(port) \
+      "AXI branch" [sinks_behind u_clkrst.u_axi_clock_gate.u_icg]] {
+    set values [lsort -real [lsearch -all -inline -not -exact [lmap pin $pins { pin_arrival $pin }] ""]]
+    puts [format "clock balance %s: %-40s %5d sinks, %.0f to %.0f ps, mean %.0f ps" $label $group \
       [llength $values] [lindex $values 0] [lindex $values end] [mean $values]]
   }
   set all [lmap pin [sinks_behind port] { pin_arrival $pin }]

@@ -18,11 +18,18 @@ set block [ord::get_db_block]
 # routed on M5 and above (19 ohm/um), so the builder would buffer it far too densely.
 set_wire_rc -clock -layer M5
 
-# Macro clock pins
+# Clock gates at the leaf level
+source flow/clock_gates.tcl
+set axi_gate u_clkrst.u_axi_clock_gate.u_icg
+flatten_gates u_clkrst.u_decoder_clock_gate.u_icg
+clone_gates [list $axi_gate]
+stage_elapsed "clock gates cloned"
+
+# Macro clock pins on the free clock
 # The tree builder puts every macro on a macro tree of its own, balanced apart from the
-# registers, which clocks the macros well before their flops. Each macro's clock pin is
-# therefore taken off before the tree and joined to the leaf net of its nearest register
-# afterwards.
+# registers. Each macro clock pin on core_clk is therefore taken off before the tree and
+# joined afterwards to the leaf net of its nearest register, ahead of that register's
+# last-stage buffer. Macros behind a gate have a gate clone of their own.
 set macro_anchors {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -33,6 +40,9 @@ foreach inst [$block getInsts] {
       continue
     }
     set clock_net [$clock_pin getNet]
+    if {[$clock_net getName] ne "core_clk"} {
+      continue
+    }
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set nearest ""
     set nearest_distance 1e18
@@ -60,16 +70,17 @@ stage_elapsed "[llength $macro_anchors] macro clock pins taken off"
 set db [ord::get_db]
 
 # Clock gates
-# The gates drive the roots of their subtrees and, once hung higher on the tree, longer
-# wires: the two gates of the clock and reset unit become ICGx4 in SLVT, the others ICGx3.
+# The divider's gate drives the AXI tree's root: ICGx4 in SLVT. The leaf-level clones drive
+# at most 16 registers or one macro: ICGx3, whose delay matches the free registers'
+# last-stage buffer (BUFx3).
 foreach inst [$block getInsts] {
   if {![regexp {^ICGx1_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
     continue
   }
-  if {[string match u_clkrst.* [$inst getName]]} {
+  if {[$inst getName] eq $axi_gate} {
     $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
   } else {
-    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_$flavour]
+    $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
   }
 }
 
@@ -79,20 +90,24 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -sink_clustering_size 16 \
+  -sink_clustering_size 12 \
   -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -dont_use_dummy_load \
   -no_insertion_delay \
+  -no_obstruction_aware \
+  -clk_nets {core_clk axi_clk} \
   -repair_clock_nets
 stage_elapsed "clock tree"
 
-# Macros on the register tree
+# Macros on the register tree, then the free registers' last stage
 foreach anchor $macro_anchors {
   lassign $anchor macro pin register
   set leaf_net [[[$block findInst $register] findITerm CLK] getNet]
   [[$block findInst $macro] findITerm $pin] connect $leaf_net
 }
+buffer_free_registers core_clk [list $axi_gate] BUFx3_ASAP7_75t_R
+stage_elapsed "last stage"
 
 # Trunk
 # The builder's repeaters between the north-east port and the root are BUFx6f: they become
@@ -103,12 +118,16 @@ set port_box [[$block findBTerm core_clk] getBBox]
 set trunk_net $port_net
 while {1} {
   set repeater ""
+  set loads 0
   foreach iterm [$trunk_net getITerms] {
-    if {[$iterm isInputSignal] && [string match wire* [[$iterm getInst] getName]]} {
-      set repeater [$iterm getInst]
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[string match wire* [[$iterm getInst] getName]]} {
+        set repeater [$iterm getInst]
+      }
     }
   }
-  if {$repeater eq "" || [llength [$trunk_net getITerms]] != 1} {
+  if {$repeater eq "" || $loads != 1} {
     break
   }
   regexp {_ASAP7_75t_(\w+)$} [[$repeater getMaster] getName] -> flavour
@@ -155,8 +174,9 @@ estimate_parasitics -placement
 # Gated branches
 set dbu [$block getDbUnitsPerMicron]
 source flow/clock_balance.tcl
+upsize_slow_clock_cells 75.0
 report_domains "built"
-balance_gates
+balance_gates [list $axi_gate] [macro_gates] 40.0
 report_domains "balanced"
 detailed_placement
 estimate_parasitics -placement
@@ -167,6 +187,7 @@ report_stage_timing "after the tree"
 
 # Repair
 repair_design
+report_stage_timing "after design repair"
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 60 -verbose
 stage_elapsed "setup repair"
 # Hold repair is bounded: the skew between gated branches leaves thousands of endpoints

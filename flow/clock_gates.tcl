@@ -1,0 +1,332 @@
+# Clock gates flattened and cloned next to their registers (sourced by cts.tcl)
+#
+# Synthesis gives one clock gate to each enable, however many registers it has, and the
+# decoder's synthesis gates sit behind the decoder's branch gate of the clock and reset unit.
+# The tree builder treats a gate as a sink and builds its branch apart, so a flop arrived one
+# or two gates and a whole subtree later than a free flop (skew 279 ps on route run 01).
+# Here every gate becomes a set of leaf-level clones, each driving at most a cluster of
+# nearby registers, so that each register sees exactly one last-stage cell behind the tree:
+# its gate clone, or (for a free register) a buffer of the same delay added after the tree.
+#
+# Flattening: Lat(a | s) & Lat(b | s) = Lat((a & b) | s) for two latch-based gates opened
+# by the same scan enable s, since both latches are transparent while the clock is low. A
+# gate behind the decoder's gate therefore moves to core_clk with its enable ANDed with the
+# decoder's enable. Cloning keeps each clone's enable, test enable and clock input.
+
+set clock_gate_flat_cell AND2x2_ASAP7_75t_R
+set clock_gate_cluster_size 16
+set clock_gate_cluster_span 40.0
+
+proc gate_master_is_icg {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# The flop, macro or gate clock pins on a net, each as {iterm x y} in microns
+proc clock_loads {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  return $loads
+}
+
+# Recursive bisection along the longer side until each cluster is small and compact
+proc split_loads {loads} {
+  global clock_gate_cluster_size clock_gate_cluster_span
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $clock_gate_cluster_size && $width + $height <= $clock_gate_cluster_span} {
+    return [list $loads]
+  }
+  if {[llength $loads] == 1} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+proc cluster_centre {loads} {
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# A macro's gate stands just outside its pin edge, not at the pins' centre inside it
+proc macro_pin_side {macro pin_x} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$macro getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  set right [expr {[$box xMax] / double($dbu)}]
+  if {$pin_x - $left < $right - $pin_x} {
+    return [expr {$left - 1.5}]
+  }
+  return [expr {$right + 0.5}]
+}
+
+proc place_at {inst x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# The net ahead of any repeater buffers
+proc buffer_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+# Gates behind the decoder's branch gate move to its clock, with both enables
+proc flatten_gates {decoder_gate_name} {
+  global clock_gate_flat_cell
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set decoder_gate [$block findInst $decoder_gate_name]
+  if {$decoder_gate eq "NULL"} {
+    error "clock gates: no $decoder_gate_name"
+  }
+  set branch_net [[$decoder_gate findITerm GCLK] getNet]
+  set root_net [[$decoder_gate findITerm CLK] getNet]
+  set decoder_enable [[$decoder_gate findITerm ENA] getNet]
+  set decoder_test [[$decoder_gate findITerm SE] getNet]
+  set and_master [$db findMaster $clock_gate_flat_cell]
+  set count 0
+  foreach iterm [$branch_net getITerms] {
+    set gate [$iterm getInst]
+    if {![gate_master_is_icg $gate] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    if {[buffer_root [[$gate findITerm SE] getNet]] ne [buffer_root $decoder_test]} {
+      error "clock gates: [$gate getName] and the decoder's gate have different test enables"
+    }
+    set name "[$gate getName]_decoder_enable"
+    set and_gate [odb::dbInst_create $block $and_master $name]
+    set and_net [odb::dbNet_create $block $name]
+    set enable_pin [$gate findITerm ENA]
+    set own_enable [$enable_pin getNet]
+    [$and_gate findITerm A] connect $own_enable
+    [$and_gate findITerm B] connect $decoder_enable
+    [$and_gate findITerm Y] connect $and_net
+    $enable_pin disconnect
+    $enable_pin connect $and_net
+    $iterm disconnect
+    $iterm connect $root_net
+    lassign [$gate getLocation] x y
+    $and_gate setLocation $x $y
+    $and_gate setPlacementStatus PLACED
+    incr count
+  }
+  puts "clock gates: $count gates moved from [$branch_net getName] to [$root_net getName] with the decoder's enable"
+}
+
+# Each gate but the kept ones splits into clones, one a cluster of registers; a macro gets a
+# clone of its own, so that its clock can be taken earlier than its registers'
+proc clone_gates {keep} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[gate_master_is_icg $inst] && [$inst getName] ni $keep} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  set macro_clones 0
+  foreach gate $gates {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set flops {}
+    array unset macro_loads
+    foreach load [clock_loads $gate_net] {
+      set inst [[lindex $load 0] getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_loads([$inst getName]) $load
+      } elseif {[[[lindex $load 0] getMTerm] getName] eq "CLK" && ![gate_master_is_icg $inst]} {
+        lappend flops $load
+      } else {
+        error "clock gates: [$gate getName] drives [$inst getName]/[[[lindex $load 0] getMTerm] getName]"
+      }
+    }
+    set clusters {}
+    if {[llength $flops]} {
+      set clusters [split_loads $flops]
+    }
+    foreach macro [lsort [array names macro_loads]] {
+      lappend clusters $macro_loads($macro)
+    }
+    set first 1
+    set index 0
+    foreach cluster $clusters {
+      lassign [cluster_centre $cluster] x y
+      set macro [[lindex $cluster 0 0] getInst]
+      if {[[$macro getMaster] isBlock]} {
+        lassign [macro_pin_side $macro $x] x
+      }
+      if {$first} {
+        place_at $gate $x $y
+        set first 0
+        continue
+      }
+      incr index
+      set name "[$gate getName]_clone$index"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      set net [odb::dbNet_create $block "[$gate_net getName]_clone$index"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach load $cluster {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at $clone $x $y
+      incr clones
+      if {[[[[lindex $cluster 0 0] getInst] getMaster] isBlock]} {
+        incr macro_clones
+      }
+    }
+  }
+  puts "clock gates: [llength $gates] gates, $clones clones added ($macro_clones for macros alone)"
+}
+
+# After the tree: the clock nets of the tree from the port, through its buffers and the
+# kept gates, that drive register clock pins directly
+proc tree_leaf_nets {root_name through_gates} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set queue [list [$block findNet $root_name]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set has_flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUFx* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[$inst getName] in $through_gates} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {![gate_master_is_icg $inst] && ![[$inst getMaster] isBlock] &&
+                [[$iterm getMTerm] getName] eq "CLK"} {
+        set has_flops 1
+      }
+    }
+    if {$has_flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Free registers get a last-stage buffer of the gate clones' delay on each leaf net
+proc buffer_free_registers {root_name through_gates cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  set registers 0
+  foreach net [tree_leaf_nets $root_name $through_gates] {
+    set loads {}
+    foreach load [clock_loads $net] {
+      set inst [[lindex $load 0] getInst]
+      if {![gate_master_is_icg $inst] && ![[$inst getMaster] isBlock] &&
+          ![string match BUFx* [[$inst getMaster] getName]]} {
+        lappend loads $load
+      }
+    }
+    foreach cluster [split_loads $loads] {
+      set name "clkleaf_$count"
+      set buffer [odb::dbInst_create $block $master $name]
+      set leaf_net [odb::dbNet_create $block "${name}_net"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf_net
+      foreach load $cluster {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $leaf_net
+        incr registers
+      }
+      lassign [cluster_centre $cluster] x y
+      place_at $buffer $x $y
+      incr count
+    }
+  }
+  puts "clock gates: $count last-stage buffers for $registers free registers"
+}
+
+# Clock cells whose output slew at SS exceeds the bound move up a size, the tree's
+# buffers first and then the last stage (the clock pins' limit is 60 ps at TT)
+proc upsize_slow_clock_cells {bound_ps} {
+  set ladder {
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L
+  }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set upsized 0
+  foreach pass {1 2} {
+    sta::worst_slack_cmd max
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $ladder $master]} {
+        continue
+      }
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set net [[$inst findITerm $output] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins -quiet [list [$inst getName]/$output]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
+      if {$slew > $bound_ps} {
+        $inst swapMaster [$db findMaster [dict get $ladder $master]]
+        incr upsized
+      }
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock gates: $upsized clock cells upsized for slew over $bound_ps ps at SS"
+}
+
+# The gate clones that drive macros alone
+proc macro_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![gate_master_is_icg $inst]} {
+      continue
+    }
+    set macro_only 1
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+        set macro_only 0
+      }
+    }
+    if {$macro_only} {
+      lappend gates [$inst getName]
+    }
+  }
+  return $gates
+}
