@@ -25,8 +25,8 @@ step() {
 # Reference model
 step model python3 -m pytest -q model
 
-# Bench and mutants on the RTL
-step bench signoff run signoff/upwind_fec.toml --only lock,design,bench,mutants -j 8
+# Bench, coverage and mutants on the RTL
+step bench signoff run signoff/upwind_fec.toml --only lock,design,bench,coverage,mutants -j 8
 
 # No unknown control output after reset
 step xcheck bash scripts/xcheck/xcheck.sh
