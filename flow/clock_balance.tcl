@@ -2,9 +2,7 @@
 
 # The AXI registers sit behind the divider's gate, so they arrive one gate and one subtree
 # later than the core registers. The gate's clock pin is moved to the core tree net whose
-# arrival plus the gate's own insertion meets the mean arrival of the core registers. The
-# macros' own gate clones are hung the same way, to clock the macros 40 ps ahead of the
-# registers, since the macros' inputs need about 50 ps of hold at every corner.
+# arrival plus the gate's own insertion meets the mean arrival of the core registers.
 
 set balance_reach 100.0
 array unset balance_taps
@@ -209,17 +207,116 @@ proc hang_gates {gates movable {lead 0.0}} {
   estimate_parasitics -placement
 }
 
-# A macro gate taps only nets close by: a long wire to an upper net slows that net's
-# whole subtree (109 ps on the latest registers with a reach of 100 um)
-proc balance_gates {gates macro_gates macro_lead} {
-  global balance_reach
+# Macro clock drivers
+# Each macro has a driver of its own beside its clock pins (its gate clone, or a buffer for
+# a macro on the free clock), since two clock pins take 50 fF. The driver is fed from the
+# tree net whose arrival puts the macro the lead ahead of the mean register, through a
+# feed buffer beside that net's driver, so that the long wire loads no tree net.
+set feed_ps_per_um 0.25
+set feed_buffer_ps 22.0
+
+proc register_mean {} {
+  set values {}
+  foreach pin [sinks_behind port] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [pin_arrival $pin]
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  return [mean $values]
+}
+
+proc feed_macro_drivers {drivers lead} {
+  global domain_nets feed_ps_per_um feed_buffer_ps dbu
+  trace_tree
+  set target_at_macro [expr {[register_mean] - $lead}]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set plans {}
+  array set feeds {}
+  foreach driver $drivers {
+    set inst [get_cells $driver]
+    set is_gate [string match ICG* [get_property $inst ref_name]]
+    set input [get_pins -of_objects $inst -filter [expr {$is_gate ? "lib_pin_name==CLK" : "lib_pin_name==A"}]]
+    set output [get_pins -of_objects $inst -filter "direction==output"]
+    set macro_arrival 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      set macro_arrival [expr {max($macro_arrival, [pin_arrival $load])}]
+    }
+    set insertion [expr {$macro_arrival - [pin_arrival $input]}]
+    set target [expr {$target_at_macro - $insertion}]
+    lassign [pin_location $input] input_x input_y
+    set best ""
+    set best_cost 1e9
+    foreach entry $domain_nets(port) {
+      lassign $entry net tree_driver
+      if {[get_property $tree_driver direction] eq "input"} {
+        continue
+      }
+      set tree_cell [get_cells -of_objects $tree_driver]
+      set tree_name [get_full_name $tree_cell]
+      if {![string match BUFx* [get_property $tree_cell ref_name]] || [regexp {^(clkleaf|clkfeed|clkmacro)_} $tree_name]} {
+        continue
+      }
+      set net_name [get_full_name $net]
+      if {[info exists feeds($net_name)] && $feeds($net_name) >= 2} {
+        continue
+      }
+      lassign [pin_location $tree_driver] x y
+      set distance [expr {abs($x - $input_x) + abs($y - $input_y)}]
+      set estimate [expr {[pin_arrival $tree_driver] + $feed_buffer_ps + $feed_ps_per_um * $distance}]
+      set cost [expr {abs($estimate - $target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net_name $x $y $estimate]
+      }
+    }
+    if {$best eq ""} {
+      error "clock balance: no tree net to feed $driver"
+    }
+    lassign $best net_name x y estimate
+    incr feeds($net_name)
+    lappend plans [list $driver [expr {$is_gate ? "CLK" : "A"}] $net_name $x $y]
+    puts [format "clock balance: macro driver %s insertion %.0f ps, wanted %.0f ps at its input, fed from %s (%.0f ps estimated)" \
+      $driver $insertion $target $net_name $estimate]
+  }
+
+  set master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set index 0
+  foreach plan $plans {
+    lassign $plan driver input_name net_name x y
+    set feed [odb::dbInst_create $block $master "clkfeed_$index"]
+    set feed_net [odb::dbNet_create $block "clkfeed_${index}_net"]
+    $feed_net setSigType CLOCK
+    [$feed findITerm A] connect [sta::sta_to_db_net [get_nets $net_name]]
+    [$feed findITerm Y] connect $feed_net
+    set input_pin [[$block findInst $driver] findITerm $input_name]
+    $input_pin disconnect
+    $input_pin connect $feed_net
+    $feed setLocation [expr {round(($x + 1.0) * $dbu)}] [expr {round($y * $dbu)}]
+    $feed setPlacementStatus PLACED
+    incr index
+  }
+  estimate_parasitics -placement
+  update_arrivals
+  set arrivals {}
+  foreach driver $drivers {
+    set output [get_pins -of_objects [get_cells $driver] -filter "direction==output"]
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+      lappend arrivals [pin_arrival $load]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  puts [format "clock balance: %d macro clock pins %.0f to %.0f ps, target %.0f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target_at_macro]
+}
+
+proc balance_gates {gates} {
   trace_tree
   hang_gates $gates 1
-  trace_tree
-  set reach $balance_reach
-  set balance_reach 30.0
-  hang_gates $macro_gates 0 $macro_lead
-  set balance_reach $reach
 }
 
 proc report_domains {label} {

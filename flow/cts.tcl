@@ -27,45 +27,55 @@ stage_elapsed "clock gates cloned"
 
 # Macro clock pins on the free clock
 # The tree builder puts every macro on a macro tree of its own, balanced apart from the
-# registers. Each macro clock pin on core_clk is therefore taken off before the tree and
-# joined afterwards to the leaf net of its nearest register, ahead of that register's
-# last-stage buffer. Macros behind a gate have a gate clone of their own.
+# registers. Each macro on core_clk gets a buffer of its own beside its clock pins instead,
+# left open through the tree and fed afterwards, like the gated macros' gate clones.
+set macro_buffers {}
 set macro_anchors {}
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set pins {}
   foreach clock_pin [$inst getITerms] {
-    if {![regexp {^[rw]?clk$} [[$clock_pin getMTerm] getName]] || [$clock_pin getNet] eq "NULL"} {
-      continue
+    if {[regexp {^[rw]?clk$} [[$clock_pin getMTerm] getName]] && [$clock_pin getNet] ne "NULL" &&
+        [[$clock_pin getNet] getName] eq "core_clk"} {
+      lappend pins $clock_pin
     }
-    set clock_net [$clock_pin getNet]
-    if {[$clock_net getName] ne "core_clk"} {
-      continue
-    }
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_distance 1e18
-    foreach iterm [$clock_net getITerms] {
-      set other [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "CLK" || [$other findITerm SI] eq "NULL"} {
-        continue
-      }
-      lassign [$other getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $nearest_distance} {
-        set nearest [$other getName]
-        set nearest_distance $distance
-      }
-    }
-    if {$nearest eq ""} {
-      error "cts: no register on [$clock_net getName] for [$inst getName]"
-    }
-    lappend macro_anchors [list [$inst getName] [[$clock_pin getMTerm] getName] $nearest]
-    $clock_pin disconnect
   }
+  if {![llength $pins]} {
+    continue
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach iterm [[$block findNet core_clk] getITerms] {
+    set other [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$other findITerm SI] eq "NULL"} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [$other getName]
+      set nearest_distance $distance
+    }
+  }
+  set name "clkmacro_[llength $macro_buffers]"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach clock_pin $pins {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  place_at $buffer [macro_pin_side $inst [expr {$pin_x / double([$block getDbUnitsPerMicron])}]] \
+    [expr {$pin_y / double([$block getDbUnitsPerMicron])}]
+  lappend macro_buffers $name
+  lappend macro_anchors [list $name $nearest]
 }
-stage_elapsed "[llength $macro_anchors] macro clock pins taken off"
+stage_elapsed "[llength $macro_buffers] macros on core_clk given a clock buffer"
 
 set db [ord::get_db]
 
@@ -100,11 +110,12 @@ clock_tree_synthesis \
   -repair_clock_nets
 stage_elapsed "clock tree"
 
-# Macros on the register tree, then the free registers' last stage
+# Macro buffers on their nearest register's leaf net until they are fed, then the free
+# registers' last stage
 foreach anchor $macro_anchors {
-  lassign $anchor macro pin register
+  lassign $anchor buffer register
   set leaf_net [[[$block findInst $register] findITerm CLK] getNet]
-  [[$block findInst $macro] findITerm $pin] connect $leaf_net
+  [[$block findInst $buffer] findITerm A] connect $leaf_net
 }
 buffer_free_registers core_clk [list $axi_gate] BUFx3_ASAP7_75t_R
 stage_elapsed "last stage"
@@ -176,7 +187,8 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/clock_balance.tcl
 upsize_slow_clock_cells 75.0
 report_domains "built"
-balance_gates [list $axi_gate] [macro_gates] 40.0
+balance_gates [list $axi_gate]
+feed_macro_drivers [concat [macro_gates] $macro_buffers] 40.0
 report_domains "balanced"
 detailed_placement
 estimate_parasitics -placement
