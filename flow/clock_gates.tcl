@@ -330,3 +330,57 @@ proc macro_gates {} {
   }
   return $gates
 }
+
+# Clock pins on a root net before the tree, to find any that the builder leaves open
+proc root_sinks {root_names} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach root_name $root_names {
+    foreach iterm [[$block findNet $root_name] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $root_name]
+      }
+    }
+  }
+  return $sinks
+}
+
+# The builder has dropped a sink (2826 sinks in, 2825 out, a gate clone left open). Each open
+# pin joins the nearest leaf net of its own root's tree.
+proc reconnect_dropped_sinks {sinks} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach sink $sinks {
+    lassign $sink inst_name pin_name root_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    if {[$iterm getNet] ne "NULL"} {
+      continue
+    }
+    lassign [[$block findInst $inst_name] getLocation] x y
+    set nearest ""
+    foreach pattern [list "clkbuf_leaf_*_$root_name" "clkbuf_*_$root_name"] {
+      set nearest_distance 1e18
+      foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $inst
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest ne ""} {
+        break
+      }
+    }
+    if {$nearest eq ""} {
+      error "clock gates: $inst_name/$pin_name is open after the tree and $root_name has no leaf buffer"
+    }
+    $iterm connect [[$nearest findITerm Y] getNet]
+    puts "clock gates: $inst_name/$pin_name was left open by the tree builder, joined to [$nearest getName]"
+    incr dropped
+  }
+  puts "clock gates: $dropped clock pins left open by the tree builder"
+}

@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
+set tree_sinks [root_sinks {core_clk axi_clk}]
 # LVT buffers throughout; the levels above the leaves are swapped to SLVT below.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
@@ -109,6 +110,7 @@ clock_tree_synthesis \
   -clk_nets {core_clk axi_clk} \
   -repair_clock_nets
 stage_elapsed "clock tree"
+reconnect_dropped_sinks $tree_sinks
 
 # Macro buffers on their nearest register's leaf net until they are fed, then the free
 # registers' last stage

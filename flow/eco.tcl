@@ -20,7 +20,10 @@ write_spef $flow_dir/6_route.spef
 read_spef $flow_dir/6_route.spef
 report_stage_timing "routed"
 
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+set slew_violations [sta::max_slew_violation_count]
+set cap_violations [sta::max_capacitance_violation_count]
+puts "eco: $slew_violations slew and $cap_violations capacitance violations on extracted parasitics"
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $slew_violations == 0 && $cap_violations == 0} {
   puts "eco: no violation, the routed database is kept"
   write_db $flow_dir/7_eco.odb
   exit
@@ -33,6 +36,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin 5
 if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 60 -max_buffer_percent 5} message]} {
   puts "eco: hold repair stopped: $message"
 }
