@@ -121,7 +121,8 @@ $(FLOW_DIR)/views/upwind_fec_%.lib: $(FLOW_DIR)/8_final.odb flow/views.tcl flow/
 	VIEW_CORNER=$* $(OPENROAD) -log $(LOGS)/9_views_$*.log flow/views.tcl > /dev/null
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/views/upwind_fec_$(corner).lib) $(FLOW_DIR)/8_final.gds
 
-# Own checks of the targets that sign-off does not measure
+# Own checks of the targets that sign-off does not measure, the scan flush through the
+# routed chains and the four-state reset check
 check-final: $(FLOW_DIR)/8_final.gds
 	status=0; \
 	CHECK_ODB=$(FLOW_DIR)/8_final.odb $(OPENROAD) -log $(LOGS)/check_clock_tree.log scripts/check_clock_tree.tcl \
@@ -134,6 +135,8 @@ check-final: $(FLOW_DIR)/8_final.gds
 	  scripts/check_floorplan.tcl > /dev/null || status=1; \
 	grep -E '^(PASS|FAIL)' $(LOGS)/check_floorplan_final.log; \
 	$(KLAYOUT_PYTHON) scripts/check_gds_layers.py $(KIT)/KLayout/asap7.lyt $(FLOW_DIR)/8_final.gds || status=1; \
+	scripts/scan_flush/run.sh $(FLOW_DIR)/8_final.odb $(FLOW_DIR)/scan_final || status=1; \
+	bash scripts/xcheck/xcheck.sh || status=1; \
 	exit $$status
 
 # Checks on the placed block

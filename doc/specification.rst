@@ -411,10 +411,29 @@ macros carry the most current.
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the north-east corner, where the chip's spine passes. A buffered trunk on M5 and M6 runs
-to the centroid of the core flops, and the tree is built below it with M5 wire estimates, with the macros
-hung on the register tree. The far south-west flops lie about 315 um from the entry, which costs about 340 to
-380 ps at SS in LVT, so the trunk and the upper levels use SLVT cells, a few hundred in all, for about 310 ps.
+The clock enters at the north-east corner, where the chip's spine passes. A trunk of BUFx16f repeaters
+runs from the port to the root of an H-tree built by the tree builder on M5 wire estimates, and every
+buffer of the H-tree is SLVT. The far south-west flops lie about 315 um from the entry, which costs about
+340 to 380 ps at SS in LVT, so SLVT in the tree (about 300 cells) is what brings the insertion near 310 ps.
+
+Every register sees exactly one last-stage cell below the H-tree's leaves, so that gated and free registers
+arrive together:
+
+- Synthesis gives one clock gate to each enable. Before the tree, each gate is cloned into leaf-level copies
+  that drive at most 16 registers within 40 um, placed at their registers' centre. The gates behind the
+  decoder's branch gate are moved onto ``core_clk``, with their enable ANDed with the decoder's enable. This
+  is exact, because both latches open while the clock is low: Lat(a | s) & Lat(b | s) = Lat((a & b) | s)
+  for one scan enable s.
+- Free registers get a BUFx3 of about the same delay as a gate clone, in clusters of the same size.
+- The divider's gate stays whole and heads its own small tree. It is hung on the core tree net that brings
+  the AXI registers to the core registers' mean arrival.
+- Each macro has a clock driver of its own beside its clock pins (two pins of a regfile take 50 fF): its
+  gate clone, or a BUFx12f for the macros on the free clock. The driver is fed through a feed buffer from
+  the tree net that clocks the macro about 40 ps ahead of the mean register, because the macros' inputs
+  need about 50 ps of hold at every corner.
+
+The enable of a cloned gate now fans out to up to 280 gate inputs across the decoder. Design repair and
+setup repair after the tree buffer these nets; the clock-gating checks are timed like any other path.
 
 Budgets
 -------
@@ -434,8 +453,8 @@ Budgets
        clock-to-output and setup at SS in RVT
    * - Insertion
      - 350 ps, 420 ps behind the divider
-     - Port buffer 35 ps, 150 um trunk 66 ps, five or six levels 135 to 160 ps, leaf 68 ps, clock gate 35 ps
-       at SS in LVT, so the upper levels are SLVT
+     - Port buffer 15 ps, trunk about 100 ps, five H-tree levels in SLVT about 130 ps, leaf buffer 40 to 50
+       ps, last-stage gate clone or buffer 40 to 60 ps, at SS with placement estimates
    * - Skew
      - 80 ps
      - Requirement
