@@ -8,7 +8,7 @@ read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-foreach name {fec_feed_pitch fec_feed_x0 fec_feed_y0} {
+foreach name {fec_feed_pitch fec_feed_x0 fec_feed_y0 fec_feed_vss_dx fec_feed_vss_dy} {
   set property [odb::dbDoubleProperty_find $block $name]
   if {$property eq "NULL"} {
     error "Power sources: $input has no $name; it was not made by flow/pdn.tcl"
@@ -30,9 +30,9 @@ proc on_strap {net x y} {
 }
 
 set lines {}
-foreach net {VDD VSS} shift {0.0 0.5} {
-  set x0 [expr {$fec_feed_x0 + $shift * $fec_feed_pitch}]
-  set y0 [expr {$fec_feed_y0 + $shift * $fec_feed_pitch}]
+foreach net {VDD VSS} dx [list 0.0 $fec_feed_vss_dx] dy [list 0.0 $fec_feed_vss_dy] {
+  set x0 [expr {$fec_feed_x0 + $dx}]
+  set y0 [expr {$fec_feed_y0 + $dy}]
   set x [expr {$x0 - $fec_feed_pitch * floor(($x0 - [$core xMin] / double($dbu)) / $fec_feed_pitch)}]
   set points {}
   for {} {$x <= [$core xMax] / double($dbu)} {set x [expr {$x + $fec_feed_pitch}]} {
