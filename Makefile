@@ -42,7 +42,7 @@ $(STAMPS)/place: $(FLOW_DIR)/3_pdn.odb FORCE
 	@scripts/stamp $@ $(STAMPS)/tech $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_insert.tcl \
 	  flow/scan_stitch.tcl flow/settings.tcl flow/layout_image.py $(wildcard constraints/*.sdc)
 $(STAMPS)/cts: $(FLOW_DIR)/4_place.odb FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_balance.tcl flow/stage.tcl \
+	@scripts/stamp $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/stage.tcl \
 	  flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)

@@ -384,3 +384,45 @@ proc reconnect_dropped_sinks {sinks} {
   }
   puts "clock gates: $dropped clock pins left open by the tree builder"
 }
+
+# The builder hangs a few sinks straight on an H-tree tap above the leaf buffers (a free
+# register arrived 60 ps before the rest). Such sinks move to the nearest leaf net.
+proc sinks_to_leaf_nets {root_name} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*_$root_name" [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^clkbuf_\[0-9\]+_.*_$root_name\$" [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkbuf_* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      set nearest_distance 1e18
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr moved
+    }
+  }
+  puts "clock gates: $moved sinks moved from H-tree taps to leaf nets"
+}

@@ -111,6 +111,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 stage_elapsed "clock tree"
 reconnect_dropped_sinks $tree_sinks
+sinks_to_leaf_nets core_clk
 
 # Macro buffers on their nearest register's leaf net until they are fed, then the free
 # registers' last stage
