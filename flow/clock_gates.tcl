@@ -119,7 +119,7 @@ proc flatten_gates {decoder_gate_name} {
     }
     set name "[$gate getName]_decoder_enable"
     set and_gate [odb::dbInst_create $block $and_master $name]
-    set and_net [odb::dbNet_create $block $name]
+    set and_net [odb::dbNet_create $block "${name}_net"]
     set enable_pin [$gate findITerm ENA]
     set own_enable [$enable_pin getNet]
     [$and_gate findITerm A] connect $own_enable
