@@ -42,16 +42,16 @@ foreach inst [$block getInsts] {
 # Core size
 # Scan replacement swaps each DFFHQNx1 (0.2916 um2) for an SDFHx1 (0.3645 um2).
 # Port buffers, electrical and timing repair, hold buffers and the clock tree are taken as
-# 15% of the scan netlist's cell area, so that the routed block lands on the target. The
-# placement stage alone added 6% on the first full netlist.
+# 10% of the scan netlist's cell area, so that the routed block lands on the target. Route
+# run 03 grew from 8,049 to 8,857 um2 without taps (10.0%).
 set target_utilization 0.46
 set aspect 1.3
 set scan_area [expr {$plain_flops * (0.3645 - 0.2916)}]
-set repair_allowance 0.15
+set repair_allowance 0.10
 set grown_cell_area [expr {($cell_area + $scan_area) * (1.0 + $repair_allowance)}]
 
-# Taps stand every 25 um in each row, with an end cap at both ends of a row of about 200 um
-set tap_share [expr {0.108 / 25.0 + 2.0 * 0.108 / 200.0}]
+# Taps took 102 um2 on route run 03, 0.30% of the core
+set tap_share 0.003
 set core_area [expr {($grown_cell_area + $macro_area) / ($target_utilization - $tap_share)}]
 
 # The die keeps the 1.3 aspect and the core sits inside a margin for pin escape.
