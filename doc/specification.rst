@@ -351,26 +351,29 @@ retransmission control and the AXI registers south of centre by the AXI pins, an
 The 256-bit bus from ingress to the flit buffer crosses the die and has two pipeline stages. Channels and
 macro edges get soft blockages and halos, so that the placer does not crowd the channel mouths.
 
-The floorplan script sizes the core from the synthesized cell area, plus the scan flops and a 15% allowance
-for repair, hold buffers and the clock tree, so that the final utilization lands at 46%. On the netlist of
-placement run 03 this gives a die of 219.89 x 169.02 um and a core of 211.25 x 160.38 um (aspect 1.301), which
-stays provisional until RTL freeze. At placement, utilization is judged against that budget, and on the
-final database it is measured directly, with taps counted and fill and decap left out.
+The floorplan script sizes the core from the synthesized cell area, plus the scan flops and an allowance of
+10% for repair, hold buffers and the clock tree, and counts taps as 0.30% of the core. Both figures were
+measured on route run 03, whose 8,049 um2 of scan netlist grew to 8,857 um2 of cells without taps, with
+102 um2 of taps. RTL freeze fixed the outline from them: a die of 216.86 x 166.86 um (36,185 um2, aspect
+1.300) and a core of 208.22 x 158.22 um, for 46% utilization on the final database. Route runs up to 03
+used the provisional outline of 219.89 x 169.02 um, on which route run 03 measured 44.6%. At placement,
+utilization is judged against the floorplan's budget, and on the final database it is measured directly,
+with taps counted and fill and decap left out.
 
-.. list-table:: Macro placement on that outline
+.. list-table:: Macro placement on the frozen outline
    :header-rows: 1
 
    * - Macros
      - Place
      - Orientation
    * - Channel store (4)
-     - Column at x = 4.32 um, y = 17.33 to 151.73 um
+     - Column at x = 4.32 um, y = 16.27 to 150.67 um
      - MY, pins facing east
    * - Variable-node and check memories (8)
-     - Four pairs at y = 101.14 um, from x = 69.60 um eastward
+     - Four pairs at y = 98.98 um, from x = 66.58 um eastward
      - R0 and MY back to back, pins facing the channels
    * - Flit buffer
-     - x = 171.52, y = 50.74 um
+     - x = 168.49, y = 48.58 um
      - R0, pins facing west
 
 Channels are sized at 58 free vertical tracks per um (210 nets on a regfile face need 3.6 um): the column's
@@ -396,17 +399,26 @@ soft blockages at both ends, and every macro has a 2 um halo.
 Power grid
 ~~~~~~~~~~
 
-The grid has M1 and M2 rails, M5 straps over the logic and denser M5 over the macros (M5 has no cap), and M6
-and M7 straps that take at most a quarter of those layers' tracks. The M7 straps are placed so that the feed
-points lie on them at a 40 um pitch, VDD and VSS offset by 20 um. M6 and M7 straps are 0.544 um wide and
-alternate between the rails at a 5.714 um pitch, which takes 22% of each layer's tracks over the core. The
-first VDD column of the feed lattice lies 2 um inside the west core edge, and the middle VDD row 10 um below
-the centre line. A resistive mesh estimate of M5 to M7 (run by the floorplan's author, without via stacks
-and macro pins) gave 12.2 mV on VDD and 13.8 mV on VSS, worst in the decoder row. The sign-off's ``ir``
-check at SS on the first routed database (route run 01) read 2.89% on VDD and 6.02% on VSS, worst at the
-channel-store column, so the grid over the west column must still be reinforced. The static drop limit is 2.5% of 0.63 V at
-SS, 15.75 mV per rail. The feed current is budgeted from the power map, because the points beside the
-macros carry the most current.
+The grid has M1 and M2 rails, M5 straps every 4.32 um over the logic, 0.408 um M5 straps at a 1.536 um pitch
+over the macros (M5 has no cap), and M6 and M7 straps of 0.544 um that take at most a quarter of those layers'
+tracks. The feed points of each rail lie on M7 at a 40 um pitch, and every VSS point stands one strap step
+(0.714 um, a 56th of the pitch) east and north of its VDD point, so that both rails are fed right over the
+channel-store column and inside the decoder row. The first column of points lies 2 um inside the west core
+edge, and one row of points runs through the middle of the decoder row.
+
+M6 and M7 straps alternate between the rails on the grid of strap steps. Each feed line carries a bus of six
+straps one step apart, because a point beside the macros delivers about 13 mA, and with a single strap
+crossing under it the first 5.7 um of strap in each direction took 8 to 10 mV. M7 is dense over the
+channel-store column and 4.44 um apart elsewhere; M6 is two steps apart over the decoder row and sparse
+elsewhere. The strap shares are 24.1% on M6 and 24.5% on M7. ``scripts/power_sources.tcl`` writes the feed
+points from the grid into the sign-off configuration, and must be run again whenever the floorplan moves.
+
+On route run 01 the first grid (straps alternating at 5.714 um, VSS points 20 um east and north of the VDD
+points) read 2.89% on VDD and 6.02% on VSS at SS, because the channel-store column's VSS current crossed
+20 um of M6 to its nearest point. The present grid, built on that routed database in place of the first,
+reads 1.61% on VDD and 1.74% on VSS (10.1 and 11.0 mV, worst at ``u_decoder.u_vn_memory.g_macro[1]``), against
+2.5% of 0.63 V at SS, 15.75 mV per rail. The feed current is budgeted from the power map, because the points
+beside the macros carry the most current.
 
 Clock tree
 ~~~~~~~~~~
@@ -481,3 +493,11 @@ The installed ``signoff`` command judges the level ``upwind_fec`` in both modes 
 project's own scripts measure what it does not: insertion and skew, SLVT share, outline aspect and
 utilization, the M6 and M7 grid share, no shape above M7 in the GDS, scan flush through every chain, a
 four-state simulation with no unknown control output after reset, and the floorplan and scan checks in CI.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d3ee2fa, the RTL of every routed run so far, after route run 03 went through
+the whole sign-off with the bench, coverage, equivalence and gate simulation passing. A later RTL change
+needs a reason from a report, a review or a failing test, and CI runs coverage from now on. The outline
+was fixed at the same time (see Floorplan).

@@ -8,3 +8,8 @@ cts_02,5244d5a,cts,-75.0,-350.5,-210.3,,,8675,54970,delay buffers re-measured; h
 04,f3180bd,place,83.1,0.0,,,,8389,53807,channel blockages from the placed macro top edge; floorplan check passes on a clean clone
 route_01,c1653ac,global route,23.6,0.0,-127.3,0,,9341,64096,no overflow (19.8% of resources); hold repair at its bound again; detailed routing from here
 route_01,c1653ac,route,48.7,0.0,-97.5,0,0,9341,64096,extracted parasitics; detailed routing converged to 0 violations in 50 min; hold left from the skew between gated branches; ECO stage not run
+05,6afad88,place,83.1,0.0,,,,8388,53791,scan outputs leave their old tie buffers (double drivers at sign-off); otherwise run 04
+cts_03,43f5678,cts,11.6,0.0,3.7,,,8840,56501,leaf-level gate clones and last-stage buffers; fed macro drivers; sinks 271 to 359 ps at SS on placement estimates; 1179 hold buffers
+route_03,43f5678,global route,-8.4,-38.9,2.7,0,,8857,56700,after repair at global route; no overflow (603 mm)
+route_03,43f5678,route,-4.8,-8.8,-7.1,0,0,8857,56700,extracted; 147 slew violations; ECO stage stopped (its detailed routing restarted from 786051 violations); insertion 344.8 ps and skew 104.1 ps
+route_04,901d886,route,55.3,0.0,-4.9,0,0,8858,56704,second power grid on the provisional outline; extracted; detailed routing converged to 0 violations; stopped before the ECO stage; not signed off

@@ -7,63 +7,72 @@ combines a resent copy with the stored one, and hands 256-byte flits out in orde
 900 MHz on a stack that ends at M7, with about 50,000 instances and 13 SRAM macros, and is signed off flat
 as the level `upwind_fec`.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-Placed block, run 04 (commit f3180bd): cell density in green, macros in grey with their pin edge in
-yellow, M7 straps in red (VDD) and blue (VSS), signal pins in white. Drawn by `flow/layout_picture.py`.
+Routed block, route run 03 (flow of commit 43f5678, RTL of d3ee2fa): cell density in green, macros in grey
+with their pin edge in yellow, M7 straps in red (VDD) and blue (VSS), signal pins in white. Drawn by
+`flow/layout_picture.py` from the final database.
 
-**Status: not signed off.** The specification, RTL, bench, reference model and protocol models are
-complete at full size (`CNU_COUNT` = 64), and the flow reaches a placed database that meets setup at the
-slow corner with ideal clocks. The clock tree does not meet its insertion and skew targets yet. The flow
-has run once through routing on that tree, to find the traps of the later stages: detailed routing ended
-with no violation and setup met at SS with extracted parasitics, but hold misses at FF by 97.5 ps. The ECO
-stage, the checks of the GDS and the whole sign-off run have not been run. RTL freeze has not been
-declared.
+**Status: not signed off.** The RTL is frozen at commit d3ee2fa, and the outline is fixed at 216.86 x 166.86
+um (36,185 um2). The whole sign-off (the `signoff` command on the full-size routed block in both modes at SS,
+TT and FF, and the project's own final checks) has run once, on route run 03, which was built on the
+provisional outline of 219.89 x 169.02 um and the first power grid. It ran by hand, with the commands of
+`make signoff` and a run-time copy of the configuration, because the ECO stage was bypassed. Function, equivalence, layout, DRC and LVS
+pass there, and so does functional setup at every corner. Hold misses by a few picoseconds, shift-mode
+setup misses by 67 ps on the reset pin's path to the clock-gate enables, 112 slews on the gate clones'
+test-enable nets are over, static drop fails with the first grid, the clock skew is 104 ps against 80, and
+utilization is 44.6% against 46. The ECO stage that should have taken the last violations stopped. The second power grid passes static drop rebuilt on
+the route run 01 database, and routed with no violation on the provisional outline (route run 04: setup
++55.3 ps and hold -4.9 ps extracted, not signed off). The frozen outline has been placed but not routed.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commits given there (the RTL of commit
-d3ee2fa throughout). `runs/runs.csv` lists every run.
+Figures come from the runs named in the last column. Route run 03 is recorded in `runs/route_03.rst`, and
+its sign-off figures in `runs/signoff.csv`; `runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput `line_gbps` | at least 53.125 Gb/s | 53.186 | bench `workload`, 1e0e8df |
-| Bench, 12 runs | pass | pass, 8.8 s together | `signoff --only lock,design,bench`, 1e0e8df |
-| Coverage | 90% of lines and branches | pass | `signoff --only coverage`, 0103158 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants`, 1e0e8df |
-| Setup at SS, placed, ideal clocks | within 5% of 1.111 ns (WNS at least -56 ps) | +83.1 ps, TNS 0 | runs/place_04, f3180bd |
-| Instances | about 50,000 | 53,807 placed, 51,710 synthesized | runs/place_04, f3180bd |
-| Utilization | 46 +/- 1% on the final database | 46.07% on the routed database (43.0% placed) | runs/route_01, e88407b |
-| Outline | 1.3:1 | 219.89 x 169.02 um die, 1.301 (provisional) | runs/place_04 |
-| M6 and M7 strap share | at most 25% of tracks | 22.2% and 22.4% | floorplan check, f3180bd |
-| Scan | 16 chains, balanced | 15 of 740 or 741 flops and 94 (AXI); flush passes | scripts/scan_flush, c5a7b5c |
-| `signoff --early` (lock, placement, sdc, constrained, exceptions) | pass | pass | clean-clone CI run, f428569 |
-| Insertion delay at SS | 350 ps, 420 ps behind the divider | 582.8 ps core, 470.5 ps behind the divider (routed, extracted) | runs/route_01, e88407b |
-| Skew | 80 ps | 279.4 ps core, 57.6 ps AXI (routed, extracted) | runs/route_01, e88407b |
-| Setup after the tree | no negative slack | -75.0 ps, TNS -350 ps | runs/cts_02, 5244d5a |
-| Hold after the tree | no negative slack | -210 ps; repair stops at its buffer limit | runs/cts_02, 5244d5a |
-| Global route after repair | no overflow | no overflow; setup +23.6 ps, hold -127.3 ps at FF | runs/route_01, c1653ac |
-| Detailed route, extracted | no violation, no negative slack | 0 violations; setup +48.7 ps at SS, hold -97.5 ps at FF; 64,096 instances | runs/route_01, 5079a0f |
-| SLVT share | at most 25% of cells | 0.46% (293 of 64,096) | runs/route_01, e88407b |
-| Layer ceiling in the GDS | no shape above M7 | none | runs/route_01, e88407b |
-| Static IR drop at SS | 2.5% per rail | VDD 2.89%, VSS 6.02% at the channel-store column (83.2 mW) | `signoff --only layout,decks`, runs/route_01, 958fc1c |
-| Placement, grid, macros, routing, power, DRC, LVS | pass | pass (antenna N/A: the kit has no rules) | `signoff --only layout,decks`, runs/route_01, 958fc1c |
-| Full sign-off (timing, equivalence, gate simulation on the routed netlist) | SIGNOFF PASS | not run | |
+| Throughput `line_gbps` | at least 53.125 Gb/s | 53.186 | sign-off bench, route run 03, 43f5678 |
+| Bench, 12 runs | pass | pass | sign-off bench, route run 03 |
+| Gate simulation (synthesized and final netlists, from random, all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 03 |
+| Coverage | 90% of lines and branches | pass | sign-off, route run 03; in CI since 5220cde |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 (survivors 21, 25, 96, 97) | sign-off, route run 03 |
+| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 03 |
+| Structure, size, crossings, design | pass | pass (49,753 logic cells, 51,697 with buffers and ties) | sign-off, route run 03 |
+| Setup, functional mode, SS/TT/FF, extracted | no negative slack | pass | sign-off, route run 03 |
+| Hold, both modes | no negative slack | -4.4 ps (SS, 1 endpoint), -0.8 ps (TT), -1.1 ps (FF, 5 endpoints) | sign-off, route run 03 |
+| Setup, shift mode | no negative slack | -67 ps at SS on 30 clock-gate enables from `core_rst_n` | sign-off, route run 03 |
+| Slew | Liberty and SDC limits | 112 pins over at SS, worst 374 ps against 320 (gate clones' test enables) | sign-off, route run 03 |
+| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | pass | sign-off, route run 03 |
+| Insertion delay at SS | 350 ps, 420 ps behind the divider | 344.8 ps core, 297.8 ps AXI (extracted) | own check, route run 03 |
+| Skew | 80 ps | 104.1 ps core (macros 44 to 63 ps early, one register on an H-tree tap), 12.1 ps AXI | own check, route run 03 |
+| Static IR drop at SS | 2.5% per rail | 2.71% VDD, 5.68% VSS on route run 03 (first grid, 85.1 mW); 1.61% VDD, 1.74% VSS with the second grid rebuilt on route run 01 | sign-off, route run 03; 07871ee |
+| Placement, grid, macros, routing, power, parasitics, corners, LVS | pass | pass | sign-off, route run 03 |
+| DRC | pass | pass (75 of 374 windows, as the command draws them) | sign-off, route run 03 |
+| Instances | about 50,000 | 56,700 routed, 49,753 synthesized logic cells | route run 03 |
+| Utilization | 46 +/- 1% on the final database | 44.64% (provisional outline) | own check, route run 03 |
+| Outline | 1.3:1, fixed at RTL freeze | 216.86 x 166.86 um die, 1.2997; placed at 43.9% before the tree | floorplan check, 63221e5 |
+| M6 and M7 strap share | at most 25% of tracks | 22.2% and 22.4% (route run 03); 24.3% and 24.9% (second grid, frozen outline) | own check, route run 03; 63221e5 |
+| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 03 |
+| SLVT share | at most 25% of cells | 0.58% (327 of 56,700) | own check, route run 03 |
+| Scan | 16 chains, balanced; flush through every chain | 15 of 743 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 03 |
+| Four-state reset check | no unknown control output | pass | own check, route run 03 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; ir, slack and electrical fail. The pending list was written after the run, and every failed item stands in it now | route run 03 |
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests, the bench with mutants through
-`signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
+The test command is `make ci`. It runs the reference model's tests, the bench with coverage and mutants
+through `signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
 checks, `signoff --early` on the placed block, and a scan flush through every chain. It ends with a line
-`ci: N passed, M failed`. On a clean clone it took 23 minutes (commit 2a46834), most of it in placement
-(13 minutes) and the bench with mutants (5.5 minutes).
+`ci: N passed, M failed`. On a clean clone it took about 25 minutes (commit 5220cde), most of it in
+placement and the bench with mutants.
 
 | Command | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan, power grid and placement with scan, into `build/flow` |
 | `make ci` | The landing checks above |
 | `make model` | The Murphi protocol models (needs the `rumur` package; outside CI) |
-| `make signoff` | Every stage to GDS and the whole sign-off run |
+| `make signoff` | Every stage to GDS, the whole sign-off run, and the own final checks (clock tree, SLVT, floorplan and grid, GDS layers, scan flush, four-state reset check) |
 
 Required tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`,
 OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy and pytest, and
@@ -87,14 +96,20 @@ folder; every result is rebuilt from the committed files.
 
 ## Open items
 
-- Clock tree: insertion and skew are far from the targets, and hold repair then runs out of buffers. The
-  118 clock gates that synthesis inserts, nested behind the two gates of the clock unit, make the tree hard
-  to balance from the north-east corner (runs/cts_01).
-- The ECO stage, the GDS checks, hand-off views and the whole `make signoff` run. Their scripts exist, and
-  routing has run once on a tree that misses its targets.
-- Static IR drop: VSS reaches 6.02% at the channel-store column, where the feed lattice and the M5 grid over
-  the west column do not carry the macros' current.
-- RTL freeze and the final outline.
+Every miss of route run 03 stands in `signoff/pending`, with the own checks' misses under keys of their own.
+
+- Route and sign off the frozen outline with the second power grid. Route run 04 routed that grid cleanly
+  on the provisional outline, and was stopped before the ECO stage.
+- ECO stage: after 297 buffers its incremental detailed routing restarted from 786,051 violations and was
+  stopped. The session that reads a routed database has no global routing, so the incremental global route
+  seems to reroute every net. Until it works, the routed database goes to fill unchanged.
+- Slew on the gate clones' test-enable nets (112 pins at SS): each clone joins its gate's buffered
+  `scan_en` net, and no repair after routing ran.
+- Shift-mode setup of -67 ps from `core_rst_n` to the decoder clone enables. The flow times a mode in which
+  `test_mode` is 0, so the reset bypass of scan mode never reached repair.
+- Skew: the macros' lead must come down from 40 to about 25 ps, and one register hung on an H-tree tap
+  (fixed in 901d886, not yet routed).
+- Hold misses of a few picoseconds at the scan inputs and drain registers, which the ECO stage would take.
 - Mutant 21 (a message-magnitude bit of one check-node unit stuck at 0) survives: it shows only when that
   bit decides a drained bit's sign, which the bench's noisy groups reach rarely. Mutants 25, 96 and 97
   change no output.
