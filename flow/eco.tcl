@@ -20,11 +20,11 @@ set block [ord::get_db_block]
 # router reads such paths with some segments on the wrong layer. Each wire is therefore
 # kept as a copy in the net's global wire and put back once the parasitics are read, and
 # the extraction results are dropped, so the database stays as the route stage wrote it.
-# Both timing reports read their parasitics here, so extraction at each corner can take
-# the place of the three extraction lines, between the copy and the restore.
+# Between the copy and the restore the block is extracted as the route stage and the
+# sign-off extract it: with the kit's own rules, and the SPEF read for each corner alone.
 define_process_corner -ext_model_index 0 X
 proc read_extracted_parasitics {name} {
-  global block flow_dir tech_dir
+  global block flow_dir kit_dir timing_corners
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -32,9 +32,11 @@ proc read_extracted_parasitics {name} {
     }
   }
 
-  extract_parasitics -ext_model_file $tech_dir/rcx_m7.rules
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $flow_dir/$name.spef
-  read_spef $flow_dir/$name.spef
+  foreach corner [dict keys $timing_corners] {
+    read_spef -corner $corner $flow_dir/$name.spef
+  }
 
   foreach net [$block getNets] {
     set copy [$net getGlobalWire]
@@ -54,63 +56,13 @@ proc report_electrical {label} {
   return [expr {$slews + $caps}]
 }
 
-read_extracted_parasitics 6_route
-report_stage_timing "routed"
-set electrical [report_electrical "on extracted parasitics"]
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
-  puts "eco: no violation, the routed database is kept"
-  write_db $flow_dir/7_eco.odb
-  exit
-}
-
-# Cells and connections as they stand
 proc connections {inst} {
   lmap iterm [$inst getITerms] {
     set net [$iterm getNet]
     expr {$net eq "NULL" ? "" : [$net getName]}
   }
 }
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] \
-    [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [connections $inst]]
-}
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  dict set port_nets [$bterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-}
 
-# Repair
-global_route -start_incremental
-repair_design -slew_margin 5
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 60 -max_buffer_percent 5} message]} {
-  puts "eco: hold repair stopped: $message"
-}
-repair_timing -setup -setup_margin 0 -max_utilization 60
-
-# Legalization of new and resized cells
-# Every cell that kept its master is locked, so that the legalizer moves only the new
-# and resized ones and the wires of all others stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-stage_elapsed "repair"
-
-# Nets of changed cells and connections
-set changed {}
 proc mark_changed {net_names} {
   global block changed
   foreach name $net_names {
@@ -120,55 +72,7 @@ proc mark_changed {net_names} {
     }
   }
 }
-set changed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [connections $inst]]
-  if {![dict exists $before $name]} {
-    mark_changed [lindex $now 3]
-    lappend changed_cells $inst
-    continue
-  }
-  set was [dict get $before $name]
-  dict unset before $name
-  if {[lrange $was 0 2] ne [lrange $now 0 2]} {
-    mark_changed [concat [lindex $was 3] [lindex $now 3]]
-    lappend changed_cells $inst
-    continue
-  }
-  foreach old_net [lindex $was 3] new_net [lindex $now 3] {
-    if {$old_net ne $new_net} {
-      mark_changed [list $old_net $new_net]
-    }
-  }
-}
-dict for {name was} $before {
-  mark_changed [lindex $was 3]
-}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set net [$bterm getNet]
-  set now [expr {$net eq "NULL" ? "" : [$net getName]}]
-  if {[dict get $port_nets $name] ne $now} {
-    mark_changed [list [dict get $port_nets $name] $now]
-  }
-}
-set repaired [dict size $changed]
 
-# Nets over the changed cells
-# A kept wire on the lowest signal layer that runs over a new or resized cell blocks the
-# access to its pins, and the router does not clear such shorts (38 were left after five
-# passes). Every net with metal on that layer over a changed cell is rerouted as well.
-set bin 1000
-set cell_bins {}
-foreach inst $changed_cells {
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend cell_bins $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
 proc over_changed_cell {shape} {
   global bin cell_bins
   set x0 [$shape xMin]
@@ -190,91 +94,209 @@ proc over_changed_cell {shape} {
   }
   return 0
 }
-set paths [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [dict exists $changed [$net getName]]} {
-    continue
+
+read_extracted_parasitics 6_route
+report_stage_timing "routed"
+set electrical [report_electrical "on extracted parasitics"]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
+  puts "eco: no violation, the routed database is kept"
+  write_db $flow_dir/7_eco.odb
+  exit
+}
+
+set bin 1000
+
+# Repair rounds
+# Each round repairs on the extracted parasitics of the round before, reroutes the nets
+# it changed and extracts again. The slew repair aims 20% under the limit, since it
+# estimates the new nets' wires, and on route run 07 five rerouted enable nets came out
+# of the router up to 10% over a limit that the estimate met. A round that leaves a
+# miss is followed by another, up to three.
+set slew_margin 20
+set max_rounds 3
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set changed {}
+  set changed_cells {}
+  set cell_bins {}
+  # Cells and connections as they stand
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [connections $inst]]
   }
-  $paths begin $wire
-  set crossing 0
-  while {!$crossing && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set layers [expr {$via eq "NULL" ? {} : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
-      } else {
-        set layers [[$shape getTechLayer] getName]
-      }
-      if {$signal_min_layer in $layers && [over_changed_cell $shape]} {
-        set crossing 1
-        break
+  set port_nets {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    dict set port_nets [$bterm getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+
+  # Repair
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 60 -max_buffer_percent 5} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
+  repair_timing -setup -setup_margin 0 -max_utilization 60
+
+  # Legalization of new and resized cells
+  # Every cell that kept its master is locked, so that the legalizer moves only the new
+  # and resized ones and the wires of all others stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  stage_elapsed "round $round repair"
+
+  # Nets of changed cells and connections
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [connections $inst]]
+    if {![dict exists $before $name]} {
+      mark_changed [lindex $now 3]
+      lappend changed_cells $inst
+      continue
+    }
+    set was [dict get $before $name]
+    dict unset before $name
+    if {[lrange $was 0 2] ne [lrange $now 0 2]} {
+      mark_changed [concat [lindex $was 3] [lindex $now 3]]
+      lappend changed_cells $inst
+      continue
+    }
+    foreach old_net [lindex $was 3] new_net [lindex $now 3] {
+      if {$old_net ne $new_net} {
+        mark_changed [list $old_net $new_net]
       }
     }
   }
-  if {$crossing} {
-    dict set changed [$net getName] $net
+  dict for {name was} $before {
+    mark_changed [lindex $was 3]
   }
-}
-puts "eco: $repaired nets changed by the repair, [expr {[dict size $changed] - $repaired}] more cross the [llength $changed_cells] changed cells"
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    set now [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[dict get $port_nets $name] ne $now} {
+      mark_changed [list [dict get $port_nets $name] $now]
+    }
+  }
+  set repaired [dict size $changed]
 
-dict for {name net} $changed {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Nets over the changed cells
+  # A kept wire on the lowest signal layer that runs over a new or resized cell blocks the
+  # access to its pins, and the router does not clear such shorts (38 were left after five
+  # passes). Every net with metal on that layer over a changed cell is rerouted as well.
+  set bin 1000
+  foreach inst $changed_cells {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend cell_bins $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
   }
-}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    $paths begin $wire
+    set crossing 0
+    while {!$crossing && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set layers [expr {$via eq "NULL" ? {} : [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+        } else {
+          set layers [[$shape getTechLayer] getName]
+        }
+        if {$signal_min_layer in $layers && [over_changed_cell $shape]} {
+          set crossing 1
+          break
+        }
+      }
+    }
+    if {$crossing} {
+      dict set changed [$net getName] $net
+    }
+  }
+  puts "eco: round $round: $repaired nets changed by the repair, [expr {[dict size $changed] - $repaired}] more cross the [llength $changed_cells] changed cells"
 
-# Guides for the changed nets only
-# The routed database still carries the route stage's guides on every net, and the
-# detailed router assigns tracks to every net that has a guide, wired or not. Those
-# guides are cleared on each net that keeps its wire, so that only the changed nets
-# get tracks.
-global_route -end_incremental -verbose
-set reroute {}
-set kept 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getTermCount] < 2} {
-    continue
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getGuides]] == 0} {
-    error "eco: net [$net getName] has neither a wire nor a guide"
-  } else {
-    lappend reroute [$net getName]
-  }
-}
-set listing [open $flow_dir/reports/eco_nets.txt w]
-puts $listing [join $reroute \n]
-close $listing
-puts "eco: [llength $reroute] nets to reroute, $kept nets keep their wires"
-stage_elapsed "global routing of the changed nets"
 
-# Detailed routing
-# The router stops after 20 iterations, twice what the route stage needs for the whole
-# block, so that a patch that does not converge ends the stage with its violations
-# counted below.
-detailed_route \
-  -output_drc $flow_dir/reports/eco_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
-stage_elapsed "detailed routing"
-set report [open $flow_dir/reports/eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "eco: $markers router violations"
-if {$markers > 0} {
-  write_db $flow_dir/7_eco_failed.odb
-  error "eco: detailed routing left $markers violations; see $flow_dir/reports/eco_drc.rpt"
+  # Guides for the changed nets only
+  # The routed database still carries the route stage's guides on every net, and the
+  # detailed router assigns tracks to every net that has a guide, wired or not. Those
+  # guides are cleared on each net that keeps its wire, so that only the changed nets
+  # get tracks.
+  global_route -end_incremental -verbose
+  set reroute {}
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    } elseif {[llength [$net getGuides]] == 0} {
+      error "eco: net [$net getName] has neither a wire nor a guide"
+    } else {
+      lappend reroute [$net getName]
+    }
+  }
+  set listing [open $flow_dir/reports/eco_nets_$round.txt w]
+  puts $listing [join $reroute \n]
+  close $listing
+  puts "eco: round $round: [llength $reroute] nets to reroute, $kept nets keep their wires"
+  stage_elapsed "round $round global routing of the changed nets"
+
+  # Detailed routing
+  # The router stops after 20 iterations, twice what the route stage needs for the whole
+  # block, so that a patch that does not converge ends the stage with its violations
+  # counted below.
+  detailed_route \
+    -output_drc $flow_dir/reports/eco_drc_$round.rpt \
+    -droute_end_iter 20 \
+    -verbose 1
+  stage_elapsed "round $round detailed routing"
+  set report [open $flow_dir/reports/eco_drc_$round.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  puts "eco: round $round: $markers router violations"
+  if {$markers > 0} {
+    write_db $flow_dir/7_eco_failed.odb
+    error "eco: detailed routing left $markers violations; see $flow_dir/reports/eco_drc_$round.rpt"
+  }
+
+  read_extracted_parasitics 7_eco_$round
+  report_stage_timing "after round $round"
+  set electrical [report_electrical "after round $round"]
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
+    break
+  }
 }
 
 write_db $flow_dir/7_eco.odb
-
-read_extracted_parasitics 7_eco
 report_stage_timing "after the ECO"
 report_electrical "after the ECO"
