@@ -3,6 +3,7 @@
 source flow/settings.tcl
 set stage_name eco
 source flow/stage.tcl
+source flow/eco_route.tcl
 set_thread_count $thread_count
 
 read_db $flow_dir/6_route.odb
@@ -247,46 +248,42 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Guides for the changed nets only
   # The routed database still carries the route stage's guides on every net, and the
   # detailed router assigns tracks to every net that has a guide, wired or not. Those
-  # guides are cleared on each net that keeps its wire, so that only the changed nets
-  # get tracks.
+  # guides are taken off each net that keeps its wire (flow/eco_route.tcl), so that only
+  # the changed nets get tracks.
   global_route -end_incremental -verbose
-  set reroute {}
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getTermCount] < 2} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    } elseif {[llength [$net getGuides]] == 0} {
-      error "eco: net [$net getName] has neither a wire nor a guide"
-    } else {
-      lappend reroute [$net getName]
-    }
-  }
+  set reroute [eco_keep_wires]
   set listing [open $flow_dir/reports/eco_nets_$round.txt w]
   puts $listing [join $reroute \n]
   close $listing
-  puts "eco: round $round: [llength $reroute] nets to reroute, $kept nets keep their wires"
+  puts "eco: round $round: [llength $reroute] nets to reroute, every other signal net keeps its wire"
   stage_elapsed "round $round global routing of the changed nets"
 
   # Detailed routing
-  # The router stops after 20 iterations, twice what the route stage needs for the whole
-  # block, so that a patch that does not converge ends the stage with its violations
-  # counted below.
+  # The route stage's whole block converged in seven iterations and the ECO's changed
+  # nets in four to six, so the router stops after ten. Violations that it leaves between
+  # a rerouted and a kept net go to a second pass that reroutes both (flow/eco_route.tcl),
+  # up to twice; a patch that still does not converge ends the stage with an error.
+  set drc $flow_dir/reports/eco_drc_$round.rpt
   detailed_route \
-    -output_drc $flow_dir/reports/eco_drc_$round.rpt \
-    -droute_end_iter 20 \
+    -output_drc $drc \
+    -droute_end_iter 10 \
     -verbose 1
   stage_elapsed "round $round detailed routing"
-  set report [open $flow_dir/reports/eco_drc_$round.rpt]
+  set report [open $drc]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
   puts "eco: round $round: $markers router violations"
+  for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
+    set nets [eco_violation_nets $drc]
+    puts "eco: round $round: pass $pass reroutes the [dict size $nets] nets of $markers violations"
+    set drc $flow_dir/reports/eco_drc_${round}_$pass.rpt
+    set markers [eco_reroute $nets $drc 10]
+    stage_elapsed "round $round pass $pass detailed routing"
+    puts "eco: round $round: pass $pass: $markers router violations"
+  }
   if {$markers > 0} {
     write_db $flow_dir/7_eco_failed.odb
-    error "eco: detailed routing left $markers violations; see $flow_dir/reports/eco_drc_$round.rpt"
+    error "eco: detailed routing left $markers violations; see $drc"
   }
 
   read_extracted_parasitics 7_eco_$round
