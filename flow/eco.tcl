@@ -261,8 +261,10 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Detailed routing
   # The route stage's whole block converged in seven iterations and the ECO's changed
   # nets in four to six, so the router stops after ten. Violations that it leaves between
-  # a rerouted and a kept net go to a second pass that reroutes both (flow/eco_route.tcl),
-  # up to twice; a patch that still does not converge ends the stage with an error.
+  # a rerouted and a kept net go to a second pass that reroutes both and their neighbours
+  # within 0.3 um (flow/eco_route.tcl), then to a third with neighbours within 1 um. If the
+  # patch still does not converge, every net is rerouted with its guides, as in the route
+  # stage; violations left after that end the stage with an error.
   set drc $flow_dir/reports/eco_drc_$round.rpt
   detailed_route \
     -output_drc $drc \
@@ -273,13 +275,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
   puts "eco: round $round: $markers router violations"
-  for {set pass 1} {$markers > 0 && $pass <= 2} {incr pass} {
-    set nets [eco_violation_nets $drc]
+  foreach pass {1 2} margin {0.3 1.0} {
+    if {$markers == 0} {
+      break
+    }
+    set nets [eco_violation_nets $drc $margin]
     puts "eco: round $round: pass $pass reroutes the [dict size $nets] nets of $markers violations"
     set drc $flow_dir/reports/eco_drc_${round}_$pass.rpt
     set markers [eco_reroute $nets $drc 10]
     stage_elapsed "round $round pass $pass detailed routing"
     puts "eco: round $round: pass $pass: $markers router violations"
+  }
+  if {$markers > 0} {
+    puts "eco: round $round: $markers violations left by the patch; every net is rerouted"
+    set drc $flow_dir/reports/eco_drc_${round}_all.rpt
+    set markers [eco_reroute_all $drc 64]
+    stage_elapsed "round $round detailed routing of every net"
+    puts "eco: round $round: every net rerouted: $markers router violations"
   }
   if {$markers > 0} {
     write_db $flow_dir/7_eco_failed.odb

@@ -52,11 +52,12 @@ proc eco_keep_wires {} {
 }
 
 # Signal nets of the router's violations in REPORT: the nets it names as their sources, and
-# every other signal net with metal on the violation's layer within 0.3 um of its box. On
+# every other signal net with metal on the violation's layer within MARGIN um of its box. On
 # the ECO of route run 06, a pass that rerouted only the named nets moved the conflict to
-# a third net nearby (four violations, then one short with a kept neighbour). Clock nets
-# keep their wires unless the router names them.
-proc eco_violation_nets {report} {
+# a third net nearby (four violations, then one short with a kept neighbour), and one with
+# a margin of 0.3 um left one short of the four. Clock nets keep their wires unless the
+# router names them.
+proc eco_violation_nets {report margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set file [open $report]
@@ -75,7 +76,7 @@ proc eco_violation_nets {report} {
   set boxes {}
   foreach {- x0 y0 x1 y1 layer} [regexp -all -inline -line \
       {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
-    set box [lmap v [list [expr {$x0 - 0.3}] [expr {$y0 - 0.3}] [expr {$x1 + 0.3}] [expr {$y1 + 0.3}]] {
+    set box [lmap v [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
       expr {round($v * $dbu)}
     }]
     lappend boxes [concat $box $layer]
@@ -134,6 +135,34 @@ proc eco_reroute {nets report iterations} {
   }
   set reroute [eco_keep_wires]
   puts "eco: [llength $reroute] nets to reroute: [join [lsort $reroute] { }]"
+  detailed_route \
+    -output_drc $report \
+    -droute_end_iter $iterations \
+    -verbose 1
+  set file [open $report]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $markers
+}
+
+# Reroutes every signal and clock net of the block with its kept guides, as the route stage
+# routed it, and returns the number of violations left, which the detailed router writes to
+# REPORT. This is the last resort of a round whose patch does not converge: the ASAP7 notes
+# of the sign-off tool's closing guide report that destroying every wire and keeping the
+# guides routed an ECO clean where a patch stopped, with slack within 7 ps.
+proc eco_reroute_all {report iterations} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set reroute [eco_keep_wires]
+  puts "eco: every net rerouted, [llength $reroute] nets"
   detailed_route \
     -output_drc $report \
     -droute_end_iter $iterations \
