@@ -47,7 +47,7 @@ $(STAMPS)/cts: $(FLOW_DIR)/4_place.odb FORCE
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/eco: $(FLOW_DIR)/6_route.odb FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/eco_route.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	@scripts/stamp $@ $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/finish: $(FLOW_DIR)/7_eco.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/7_eco.odb flow/finish.tcl flow/stage.tcl flow/settings.tcl
 
@@ -98,7 +98,7 @@ route: $(FLOW_DIR)/6_route.odb
 # Scripted ECO on the routed database. It runs alone in the sequence, and each of its
 # detailed routings works over the whole block, so it has a thread count of its own,
 # pinned so that it repeats exactly.
-ECO_THREADS ?= 14
+ECO_THREADS ?= 8
 $(FLOW_DIR)/7_eco.odb: $(STAMPS)/eco
 	THREADS=$(ECO_THREADS) $(OPENROAD) -log $(LOGS)/7_eco.log flow/eco.tcl > /dev/null
 	@grep -E '^eco: ' $(LOGS)/7_eco.log

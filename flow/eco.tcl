@@ -1,12 +1,20 @@
-# Last hold, setup, slew and capacitance repairs on the routed database
+# Last hold, setup, slew and capacitance repairs on extracted parasitics
+#
+# The stage routes the block in detail itself, from the route stage's database before
+# detailed routing, and repairs and reroutes in the same session. The detailed router then
+# keeps its own state between its runs and reroutes only the nets that the repair changed.
+# A router that starts in a fresh session from a routed database does not converge here:
+# on the frozen outline it left the same corner-spacing and end-of-line violations at the
+# pins of a few kept AO22 and AO221 cells after a patch, after a patch with every net within
+# 1 um, and after every net had been rerouted (route run 08). The route stage's own routing
+# is repeated exactly, since the router's result depends only on its input and thread count.
 
 source flow/settings.tcl
 set stage_name eco
 source flow/stage.tcl
-source flow/eco_route.tcl
 set_thread_count $thread_count
 
-read_db $flow_dir/6_route.odb
+read_db $flow_dir/6_grt.odb
 read_corner_libraries
 set_dont_use [get_lib_cells $place_dont_use_cells]
 set ::clock_tree_built 1
@@ -17,37 +25,17 @@ file mkdir $flow_dir/reports
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# Extraction orders every wire into long paths through several vias, and the detailed
-# router reads such paths with some segments on the wrong layer. Each wire is therefore
-# kept as a copy in the net's global wire and put back once the parasitics are read, and
-# the extraction results are dropped, so the database stays as the route stage wrote it.
-# Between the copy and the restore the block is extracted as the route stage and the
-# sign-off extract it: with the kit's own rules, and the SPEF read for each corner alone.
+# The block is extracted as the route stage and the sign-off extract it: with the kit's
+# own rules, and the SPEF read for each corner alone. Extraction rewrites the database's
+# wires in another order with the same metal; the router of this session keeps its own copy.
 define_process_corner -ext_model_index 0 X
 proc read_extracted_parasitics {name} {
   global block flow_dir kit_dir timing_corners
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      [odb::dbWire_create $net 1] append $wire
-    }
-  }
-
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $flow_dir/$name.spef
   foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $flow_dir/$name.spef
   }
-
-  foreach net [$block getNets] {
-    set copy [$net getGlobalWire]
-    if {$copy ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      [odb::dbWire_create $net] append $copy
-      odb::dbWire_destroy $copy
-    }
-  }
-  $block destroyParasitics [$block getNets]
 }
 
 proc report_electrical {label} {
@@ -96,6 +84,18 @@ proc over_changed_cell {shape} {
   return 0
 }
 
+# Detailed routing as in the route stage, so that the router holds the routed block for the
+# patches that follow in this session
+set drc $flow_dir/reports/eco_route_drc.rpt
+detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+set report [open $drc]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "eco: first detailed routing: $markers router violations"
+if {$markers > 0} {
+  error "eco: the first detailed routing left $markers violations"
+}
+stage_elapsed "first detailed routing"
 read_extracted_parasitics 6_route
 report_stage_timing "routed"
 set electrical [report_electrical "on extracted parasitics"]
@@ -245,54 +245,32 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 
-  # Guides for the changed nets only
-  # The routed database still carries the route stage's guides on every net, and the
-  # detailed router assigns tracks to every net that has a guide, wired or not. Those
-  # guides are taken off each net that keeps its wire (flow/eco_route.tcl), so that only
-  # the changed nets get tracks.
+  # Global routing of the changed nets
   global_route -end_incremental -verbose
-  set reroute [eco_keep_wires]
+  set reroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      lappend reroute [$net getName]
+    }
+  }
   set listing [open $flow_dir/reports/eco_nets_$round.txt w]
   puts $listing [join $reroute \n]
   close $listing
   puts "eco: round $round: [llength $reroute] nets to reroute, every other signal net keeps its wire"
   stage_elapsed "round $round global routing of the changed nets"
 
-  # Detailed routing
-  # The route stage's whole block converged in seven iterations and the ECO's changed
-  # nets in four to six, so the router stops after ten. Violations that it leaves between
-  # a rerouted and a kept net go to a second pass that reroutes both and their neighbours
-  # within 0.3 um (flow/eco_route.tcl), then to a third with neighbours within 1 um. If the
-  # patch still does not converge, every net is rerouted with its guides, as in the route
-  # stage; violations left after that end the stage with an error.
+  # Detailed routing of the changed nets, which the router of this session takes as a patch
+  # of the block it routed; a patch that does not converge ends the stage with an error.
   set drc $flow_dir/reports/eco_drc_$round.rpt
   detailed_route \
     -output_drc $drc \
-    -droute_end_iter 10 \
+    -droute_end_iter 64 \
     -verbose 1
   stage_elapsed "round $round detailed routing"
   set report [open $drc]
   set markers [regexp -all -line {^\s*violation type:} [read $report]]
   close $report
   puts "eco: round $round: $markers router violations"
-  foreach pass {1 2} margin {0.3 1.0} {
-    if {$markers == 0} {
-      break
-    }
-    set nets [eco_violation_nets $drc $margin]
-    puts "eco: round $round: pass $pass reroutes the [dict size $nets] nets of $markers violations"
-    set drc $flow_dir/reports/eco_drc_${round}_$pass.rpt
-    set markers [eco_reroute $nets $drc 10]
-    stage_elapsed "round $round pass $pass detailed routing"
-    puts "eco: round $round: pass $pass: $markers router violations"
-  }
-  if {$markers > 0} {
-    puts "eco: round $round: $markers violations left by the patch; every net is rerouted"
-    set drc $flow_dir/reports/eco_drc_${round}_all.rpt
-    set markers [eco_reroute_all $drc 64]
-    stage_elapsed "round $round detailed routing of every net"
-    puts "eco: round $round: every net rerouted: $markers router violations"
-  }
   if {$markers > 0} {
     write_db $flow_dir/7_eco_failed.odb
     error "eco: detailed routing left $markers violations; see $drc"
