@@ -514,11 +514,13 @@ for each corner. The seven-metal rules that ``flow/tech.py`` writes gave 5.3% mo
 run 03 (86.4 against 82.0 pF), mostly as ground capacitance on nets topped by M3 and M4; with them the flow's
 hold figures were up to 2.8 ps off the sign-off's. The hold misses of route run 03 came from the last hold
 repair running on global-route estimates, which read the ``scan_in`` paths up to 18 ps optimistic, so the
-ECO stage repairs hold, slew and capacitance on the extracted parasitics. The detailed router reroutes only
-only the nets that have a guide and no wire, provided it reads the wires as routing left them:
-``extract_parasitics`` rewrites every wire in an order that the router misreads, so no stage runs detailed
-routing on wires read back after an extraction. The ECO stage keeps a copy of the wires around each
-extraction, clears the route stage's guides on every net that keeps its wire, and locks unchanged cells.
+ECO stage repairs hold, slew and capacitance on the extracted parasitics. It routes the block in detail
+itself, from the route stage's database before detailed routing, and repairs and reroutes in the same
+session, in up to three rounds, each extracted again, with every unchanged cell locked. A detailed router
+started in a fresh session on a routed database did not converge on this block: it left the same violations
+at the pins of a few kept cells after patches and after a reroute of every net (route run 08). In one
+session the router keeps its own view of the block and reroutes only the changed nets. The repeated routing
+gives the route stage's result exactly, at the stage's fixed thread count.
 
 RTL freeze
 ----------

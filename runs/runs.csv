@@ -20,3 +20,6 @@ route_06,82bcbac,global route,-6.4,-20.6,1.1,0,,8849,57962,after repair at globa
 route_06,82bcbac,route,34.4,0.0,-4.0,0,0,8849,57962,extracted with the kit's rules at each corner; hold at the flit buffer RAM's inputs at FF; 39 slews up to 445 ps on the decoder enable nets; ECO stage bypassed (make -o)
 route_07,82bcbac,eco,34.4,0.0,0.9,,0,8866,58193,trial: route run 06's detailed routing repeated and the ECO repair run in the same session; 222 hold and 9 slew buffers; second routing 1514 to 0 violations in 11 min; 5 slews left; not taken to fill
 eco_01,f3f2f78,eco,51.2,0.0,4.3,,0,8884,57044,route run 04's database in a fresh session; 326 hold and 14 slew buffers; 1224 nets rerouted (861 existing); 4021 to 0 router violations in 6 iterations; 44 min on 4 threads; 2 slews left; not taken to fill
+route_08,a0e660e,eco,,,,,4,,,attempt 1: route run 06's database reproduced exactly from a clean clone; 235 hold and 51 slew buffers; the patch stood at 4 corner-spacing violations for 14 iterations; stopped with an error
+route_08,90efa6c,eco,,,,,15,,,attempt 2: cleanup passes over 46 and 216 nets and a reroute of every net left the same corner-spacing boxes at kept cells' pins (15 violations); stopped with an error
+route_08,f01e1c7,eco,5.5,0.0,5.1,,0,8872,58254,attempt 3: routing and repair in one session; patches 4403 to 0 and 294 to 0 violations; two rounds; 0 slews
