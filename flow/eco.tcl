@@ -26,16 +26,37 @@ set block [ord::get_db_block]
 
 # Extracted parasitics
 # The block is extracted as the route stage and the sign-off extract it: with the kit's
-# own rules, and the SPEF read for each corner alone. Extraction rewrites the database's
-# wires in another order with the same metal; the router of this session keeps its own copy.
+# own rules, and the SPEF read for each corner alone. Extraction rewrites every wire of the
+# database in another order, with points whose extension differs from the router's; the
+# DEF of such a wire streams to GDS with up to 6 nm missing at a segment's end (8 places
+# in route run 08, where the sign-off's layout check failed on them). Each wire is
+# therefore kept as a copy in the net's global wire and put back once the parasitics are
+# read, and the extraction results are dropped, so the database holds the router's wires.
 define_process_corner -ext_model_index 0 X
 proc read_extracted_parasitics {name} {
   global block flow_dir kit_dir timing_corners
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
+    }
+  }
+
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $flow_dir/$name.spef
   foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $flow_dir/$name.spef
   }
+
+  foreach net [$block getNets] {
+    set copy [$net getGlobalWire]
+    if {$copy ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      [odb::dbWire_create $net] append $copy
+      odb::dbWire_destroy $copy
+    }
+  }
+  $block destroyParasitics [$block getNets]
 }
 
 proc report_electrical {label} {
