@@ -9,22 +9,23 @@ as the level `upwind_fec`.
 
 ![Routed layout](doc/layout.png)
 
-Route run 06, the final database (flow of commit 82bcbac, RTL of d3ee2fa): cell density in green, macros in
+Route run 08, the final database (flow of commit f01e1c7, RTL of d3ee2fa): cell density in green, macros in
 grey with their pin edge in yellow, M7 straps in red (VDD) and blue (VSS), signal pins in white. Drawn by
 `flow/layout_picture.py` from `build/flow/8_final.odb`.
 
 **Status: not signed off.** The RTL is frozen at commit d3ee2fa and the outline at 216.86 x 166.86 um. Route
-run 06 took the frozen outline with the second power grid through the whole sign-off (the `signoff` command
-in both modes at SS, TT and FF) and the project's own final checks. Every own check passes, and so does every
-sign-off check but two: hold misses by 3.96 ps at FF on nine inputs of the flit buffer RAM, and 38 pins are
-over the 320 ps slew limit (worst 427 ps, on the decoder enable nets). Both stand in `signoff/pending`. They
-are the last violations that the ECO stage exists to repair, and the ECO stage did not work when this run was made: in a fresh
-session on a routed database the detailed router misread the wires that extraction had rewritten. The fix
-(`runs/eco_01.rst`, commit f3f2f78) came after route run 06, which went to fill with its
-routed database unchanged (`make -o build/flow/7_eco.odb signoff`). The figures below come from that run,
-recorded in `runs/route_06.rst` and `runs/signoff.csv`; the sign-off read the files of commit 5d6c59c.
+run 08 took the frozen outline through every stage, the ECO stage included, and through the whole sign-off
+(the `signoff` command in both modes at SS, TT and FF) and the project's own final checks. Setup, hold and
+slew now pass at every corner in both modes: the ECO stage, which routes and repairs in one session since
+commit f01e1c7, took hold from -4.0 to +5.1 ps and 39 slews to none with 0 router violations
+(`runs/route_08.rst`). One sign-off item fails: the layout check finds 8 short pieces of M2 wire end (up to
+6 nm each) in the database that the GDS lacks. Their cause is the extraction inside the ECO stage, which
+rewrites the wires in an order whose DEF streams to GDS with those ends cut; commit %FIX% keeps the router's
+wires around each extraction again, as the stage did before f01e1c7, but has not yet run. It stands in
+`signoff/pending`. The figures below come from route run 08, recorded in `runs/route_08.rst` and
+`runs/signoff.csv`; the sign-off read the files of commit %REC%.
 
-Release 1.0 is not named yet: it waits for the ECO stage and a sign-off without misses.
+Release 1.0 is not named yet: it waits for a run of the ECO stage with the fix and a sign-off without misses.
 
 ## Targets and results
 
