@@ -6,14 +6,13 @@ seven-metal stack: its signals and its power grid use M1 to M7, and nothing lies
 the block as a GDS, a LEF abstract, a netlist, parasitics, constraints and Liberty timing models, all built
 by ``make views`` from the final database.
 
-The block is not signed off. The figures below come from route run 06, the first run on the frozen
-outline and the second power grid to go through the whole sign-off. Its ECO stage was bypassed, and its
-sign-off failed on two counts. Hold at FF misses by 3.96 ps at 9 endpoints, all at the inputs of the flit
-buffer RAM, whose hold requirement comes from a typical-only view. At SS, 38 pins exceed the 320 ps slew
-limit, the worst at 427 ps on the decoder enable nets. Every other figure of the sign-off met its limit,
-the static drop among them at 1.92% on VDD and 1.71% on VSS. The measured figures stand in the section
-Figures of the current run, and the pin places in the table of pins, so that the text does not repeat
-them.
+The block is not signed off. The figures below come from route run 08, the first run whose ECO stage
+repaired the routed block: setup, hold and slew meet their limits at every corner in both modes, and every
+figure of the sign-off that concerns timing, power, drop and clocks met its limit. Its sign-off failed on
+the final database's wires: the ECO stage left them in the order that its last extraction writes, which
+the GDS stream cuts short at 8 wire ends and the router's checker misreads. The stage's fix has not yet
+run, so the GDS of route run 08 is not one to integrate. The measured figures stand in the section Figures
+of the current run, and the pin places in the table of pins, so that the text does not repeat them.
 
 Outline and pins
 ----------------
@@ -255,10 +254,11 @@ counts from the clock pin of the register nearest the block's mean arrival, name
 Figures of the current run
 --------------------------
 
-Every figure below is from route run 06 (runs table, route run 06 record). Figures that rest on the
+Every figure below is from route run 08 (runs table, route run 08 record) unless it names route run 06.
+Figures that rest on the
 macros' abstract, typical-only timing or assumed macro power are estimates.
 
-.. list-table:: Route run 06
+.. list-table:: Route run 08
    :header-rows: 1
 
    * - Figure
@@ -268,53 +268,50 @@ macros' abstract, typical-only timing or assumed macro power are estimates.
      - 216.864 x 166.86 um (frozen outline)
      - Final database, abstract
    * - Clock insertion at SS, latest register
-     - 333.6 ps for ``core_clk`` (limit 350 ps), 288.7 ps for ``axi_clk`` (limit 420 ps)
+     - 333.7 ps for ``core_clk`` (limit 350 ps), 288.7 ps for ``axi_clk`` (limit 420 ps)
      - Own clock-tree check, extracted, 5% derate
    * - Register skew at SS
-     - 75.7 ps for ``core_clk`` (limit 80 ps), 12.7 ps for ``axi_clk``. The sign-off reads 68.7 ps.
+     - 75.6 ps for ``core_clk`` (limit 80 ps), 12.7 ps for ``axi_clk``. The sign-off reads 68.7 ps.
      - Own clock-tree check, sign-off
    * - Spread of the port registers' clock at SS
-     - 24.5 ps from the mean arrival of ``core_clk`` over 589 registers (limit 55.6 ps)
+     - 24.5 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
      - Sign-off
    * - Mean register arrival of ``core_clk``
-     - 254.9 ps at SS, 203.4 ps at TT, 176.3 ps at FF without a port driver. The sign-off, with a
-       ``BUFx2_ASAP7_75t_R`` at the clock pin and the 5% derate, reads 270.4, 213.6 and 183.5 ps.
+     - 255.0 ps at SS, 203.5 ps at TT, 176.4 ps at FF without a port driver. The sign-off, with a
+       ``BUFx2_ASAP7_75t_R`` at the clock pin and the 5% derate, reads 270.5, 213.6 and 183.6 ps.
      - Views, sign-off
    * - Clock-tree path arcs of the models
-     - 218.9 to 312.5 ps at SS, 153.7 to 216.3 ps at FF
+     - Route run 06: 218.9 to 312.5 ps at SS, 153.7 to 216.3 ps at FF
      - Liberty models, without derate
    * - Worst setup slack, functional mode
-     - +34.6 ps at SS, +180.2 ps at TT, +255.9 ps at FF, each from ``eg_ready`` to the enables of the
-       cloned clock gates
+     - +5.5 ps at SS, +179.4 ps at TT, +257.0 ps at FF; at SS from the core reset synchronizer to the
+       enable of a cloned decoder clock gate
      - Sign-off
    * - Worst hold slack, functional mode
-     - +17.5 ps at SS and +7.3 ps at TT, from ``dsp_llr`` to the ingress registers. At FF, -3.96 ps
-       (estimate), with 9 of 24,654 endpoints missing, all at the flit buffer RAM's inputs, whose hold
-       requirement comes from a typical-only view.
+     - +19.5 ps at SS, +12.2 ps at TT, +5.1 ps at FF; at FF between two decoder registers
      - Sign-off
    * - Worst slack, shift mode
      - Setup above +8.5 ns at every corner, hold as in the functional mode
      - Sign-off
    * - Slew over the 320 ps limit
-     - 38 pins at SS, 29 at TT, 30 at FF, the worst 427 ps at SS and 445 ps at FF on the decoder enable
-       nets
+     - None at any corner
      - Sign-off
    * - Power at the workload (estimate)
-     - 85.9 mW at SS, with 3 mW for each 1R1W macro and 6 mW for the 256 x 256
+     - 85.9 mW, with 3 mW for each 1R1W macro and 6 mW for the 256 x 256
      - Sign-off power check
    * - Static drop at SS (estimate)
-     - 1.92% (12.1 mV) on VDD and 1.71% (10.8 mV) on VSS with the second grid, against 2.5%
+     - 1.92% (12.1 mV) on the worst rail with the second grid, against 2.5%
      - Sign-off
    * - Strap share of the tracks over the core
      - 24.3% of M6, 24.9% of M7
      - Own floorplan check
    * - Tracks that cross the block free in the abstract
-     - 931 of 2,607 on M6 (35.7%), 2,200 of 3,389 on M7 (64.9%)
+     - Route run 06: 931 of 2,607 on M6 (35.7%), 2,200 of 3,389 on M7 (64.9%)
      - Abstract check
    * - Worst port slack at SS, setup
-     - ``eg_ready`` +48.9 ps, ``arq_*`` +106.4 ps, ``scan_out`` +187.4 ps, every other group above +240 ps
+     - ``eg_ready`` +52.9 ps, ``arq_*`` +102.8 ps, ``scan_out`` +183.1 ps, every other group above +240 ps
      - Port report, netlist without port drivers
    * - Worst port slack at FF, hold
-     - ``dsp_*`` -5.7 ps, ``scan_in`` -1.2 ps, ``s_axi_*`` +2.5 ps, ``eg_ready`` +34.8 ps, outputs above
-       +50 ps
+     - ``dsp_*`` -0.3 ps, ``scan_in`` +6.4 ps, ``s_axi_*`` +2.5 ps, ``eg_ready`` +35.1 ps, outputs above
+       +49 ps
      - Port report, netlist without port drivers

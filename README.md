@@ -18,56 +18,60 @@ run 08 took the frozen outline through every stage, the ECO stage included, and 
 (the `signoff` command in both modes at SS, TT and FF) and the project's own final checks. Setup, hold and
 slew now pass at every corner in both modes: the ECO stage, which routes and repairs in one session since
 commit f01e1c7, took hold from -4.0 to +5.1 ps and 39 slews to none with 0 router violations
-(`runs/route_08.rst`). One sign-off item fails: the layout check finds 8 short pieces of M2 wire end (up to
-6 nm each) in the database that the GDS lacks. Their cause is the extraction inside the ECO stage, which
-rewrites the wires in an order whose DEF streams to GDS with those ends cut; commit %FIX% keeps the router's
-wires around each extraction again, as the stage did before f01e1c7, but has not yet run. It stands in
-`signoff/pending`. The figures below come from route run 08, recorded in `runs/route_08.rst` and
-`runs/signoff.csv`; the sign-off read the files of commit %REC%.
+(`runs/route_08.rst`). Three sign-off groups fail, all on the final database's wires: the layout check finds 8 M2 wire ends (up to
+6 nm each) that the GDS lacks, the DRC deck finds 16,651 V1 enclosures and 20 corner spacings in the GDS, and
+the router's own checker, reading the database again, finds 25,465 markers. The ECO stage's router ended
+with 0 violations; the cause is the stage's last extraction, which rewrites every wire in an order that the
+DEF-to-GDS stream cuts short and that the router misreads (the sign-off notes that no wire has a patch,
+since extraction drops them). Commit 00e3f58 keeps the router's wires around each extraction again, as the
+stage did before f01e1c7, but it has not yet run. The failing items stand in `signoff/pending`. The figures
+below come from route run 08, recorded in `runs/route_08.rst` and
+`runs/signoff.csv`; the sign-off read the files of commit 1602042.
 
-Release 1.0 is not named yet: it waits for a run of the ECO stage with the fix and a sign-off without misses.
+Release 1.0 is not named yet: it waits for a run of the ECO stage with that fix and a sign-off without misses.
 
 ## Targets and results
 
-Figures come from route run 06 unless the last column says otherwise; `runs/runs.csv` lists every run.
+Figures come from route run 08 unless the last column says otherwise; `runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput `line_gbps` | at least 53.125 Gb/s | 53.186 | sign-off bench, route run 06, 5d6c59c |
-| Bench, 12 runs | pass | pass (15 items) | sign-off, route run 06 |
+| Throughput `line_gbps` | at least 53.125 Gb/s | 53.186 | sign-off bench, route run 08, 1602042 |
+| Bench, 12 runs | pass | pass (15 items) | sign-off, route run 08 |
 | Wrap of the 15-bit `next` | crossed in simulation | pass, 32,928 flits (outside CI, `make wrap`) | bench run, 2d67b56 |
-| Gate simulation (synthesized and final netlists, from random and all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 06 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | sign-off, route run 06 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 06 |
-| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 06 |
-| Structure, size, crossings, design, LVS, DRC, routing, macros, grid, corners, parasitics | pass | pass (DRC 0 violations) | sign-off, route run 06 |
-| Setup, both modes, SS/TT/FF, extracted | no negative slack | +34.6 ps at SS (func), +8,557 ps at SS (shift) | sign-off, route run 06 |
-| Hold, both modes | no negative slack | -3.96 ps at FF, 9 endpoints at the flit buffer RAM's inputs; +17.5 ps at SS, +7.3 ps at TT | sign-off, route run 06 |
-| Slew | Liberty and SDC limits | 38 pins over at SS, worst 427 ps against 320 (decoder enable nets) | sign-off, route run 06 |
-| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | 49.2 ps, 24.5 ps | sign-off, route run 06 |
-| Insertion delay at SS | 350 ps, 420 ps behind the divider | 333.6 ps core, 288.7 ps AXI (extracted) | own check, route run 06 |
-| Skew | 80 ps | 75.7 ps core, 12.7 ps AXI (own check); 68.7 ps by the sign-off's measure | own check and sign-off, route run 06 |
-| Static IR drop at SS | 2.5% per rail | 1.92% VDD (12.1 mV), 1.71% VSS | sign-off, route run 06 |
-| Power at the throughput workload | reported | 85.9 mW at TT (73.5 mW in the macros' models) | sign-off, route run 06 |
-| Instances | about 50,000 | 57,962 placed, 49,753 synthesized logic cells | route run 06 |
-| Utilization | 46 +/- 1% on the final database | 45.87% | own check, route run 06 |
-| Outline | 1.3:1, fixed at RTL freeze | 216.864 x 166.860 um, 1.2997 | own check, route run 06 |
-| M6 and M7 strap share | at most 25% of tracks | 24.3% and 24.9% | own check, route run 06 |
-| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 06 |
-| SLVT share | at most 25% of cells | 2.24% (1,297 of 57,962) | own check, route run 06 |
-| Scan | 16 chains, balanced; flush through every chain | 15 of 743 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 06 |
-| Four-state reset check | no unknown control output | pass | own check, route run 06 |
-| LEF abstract | M1 to M7, every port a pin | pass, 697 ports | own check, route run 06 |
-| Hand-off views | each read back by another tool | pass | `make views`, route run 06 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; hold and slew fail, and two stale pending rows (shift setup, static drop) failed as nothing failed under them; they are removed now | route run 06 |
+| Gate simulation (synthesized and final netlists, from random and all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 08 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | sign-off, route run 08 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% in control (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 08 |
+| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 08 |
+| Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass | sign-off, route run 08 |
+| LVS, DRC, routing | pass | fail: 8 wire ends missing from the GDS; DRC 16,671 markers in 75 of 374 windows (V1.M2.EN.2, M2.S.6, M3.S.6); 25,465 router-checker markers; all on the wires that the ECO stage's last extraction reordered (route run 06: pass, DRC 0) | sign-off, route run 08 |
+| Setup, both modes, SS/TT/FF, extracted | no negative slack | +5.5 ps at SS (func), +179.4 ps at TT, +257.0 ps at FF; +8,514 ps at SS (shift) | sign-off, route run 08 |
+| Hold, both modes | no negative slack | +5.1 ps at FF, +12.2 ps at TT, +19.5 ps at SS, the same in both modes | sign-off, route run 08 |
+| Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 08 |
+| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | 49.1 ps, 24.5 ps | sign-off, route run 08 |
+| Insertion delay at SS | 350 ps, 420 ps behind the divider | 333.7 ps core, 288.7 ps AXI (extracted) | own check, route run 08 |
+| Skew | 80 ps | 75.6 ps core, 12.7 ps AXI (own check); 68.7 ps by the sign-off's measure | own check and sign-off, route run 08 |
+| Static IR drop at SS | 2.5% per rail | 1.92% (12.1 mV), worst rail | sign-off, route run 08 |
+| Power at the throughput workload | reported | 85.9 mW at TT (73.5 mW in the macros' models), with the activity of the sign-off's throughput run | sign-off, route run 08 |
+| Instances | about 50,000 | 58,254 placed, 49,753 synthesized logic cells | route run 08 |
+| Utilization | 46 +/- 1% on the final database | 45.94% | own check, route run 08 |
+| Outline | 1.3:1, fixed at RTL freeze | 216.864 x 166.860 um, 1.2997 | own check, route run 08 |
+| M6 and M7 strap share | at most 25% of tracks | 24.3% and 24.9% | own check, route run 08 |
+| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 08 |
+| SLVT share | at most 25% of cells | 2.25% (1,309 of 58,254) | own check, route run 08 |
+| Scan | 16 chains, balanced; flush through every chain | 15 of 743 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 08 |
+| Four-state reset check | no unknown control output | pass | own check, route run 08 |
+| LEF abstract | M1 to M7, every port a pin | pass, 697 ports | own check, route run 08 |
+| Hand-off views | each read back by another tool | pass | `make views`, route run 08 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; routing, DRC and LVS fail on the reordered wires | route run 08, 1602042 |
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the bench with coverage and mutants
 through `signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
 checks, `signoff --early` on the placed block, and a scan flush through every chain, side by side where
-they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 12dad31 it
-took 904 s (15 minutes) beside one other run, and 1,268 s on commit 3cb0712 beside three; synthesis and
+they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 7fcad0b it
+took 828 s (14 minutes) beside one other run, and 1,268 s on commit 3cb0712 beside three; synthesis and
 placement set its length.
 
 | Command | What it does |
@@ -116,17 +120,14 @@ folder; every result is rebuilt from the committed files.
 
 `signoff/pending` lists what is open.
 
-- ECO stage. The stage now reroutes only the nets it changed (commit f3f2f78, `runs/eco_01.rst`): on route
-  run 04's database in a fresh session it rerouted 1,224 nets, went from 4,021 router violations to none in
-  six iterations (44 minutes on 4 threads), and took hold from -4.9 to +4.3 ps and slews from 44 to 2. The
-  cause was that extraction rewrites every wire in an order that the detailed router reads wrongly, so the
-  stage keeps the wires from before each extraction. It has not run on route run 06 or been signed off.
-  Route run 07 showed the same repair converging inside the routing session (`runs/route_07.rst`).
-- Hold of -3.96 ps at FF on nine inputs of the flit buffer RAM. The RAM needs 50 ps of hold, and its clock
-  is fed 15 ps ahead of the mean register to keep the skew under 80 ps; only a repair on extracted
-  parasitics (the ECO stage) takes these. On route run 07's repaired database the sign-off's slack check
-  passes in both modes at every corner (`--only slack,electrical`, a run-time copy of the configuration).
-- 38 slews at SS, worst 427 ps against 320, on the decoder enable nets that setup repair buffered for the
-  scan-mode reset bypass. The repair at global route saw them under the limit. After route run 07's repair
-  five remain, on the enables of five clones of one gate (worst 352 ps at SS).
-- Release 1.0 waits for the ECO stage and a sign-off without misses.
+- Wires of the final database. Route run 08's ECO stage routed and repaired in one session and ended with 0
+  router violations, hold +5.1 ps and no slew over, but its last extraction left every wire in extraction's
+  order. The GDS stream then cut 8 M2 wire ends, the DRC deck found 16,671 markers in the GDS, and the
+  router's checker found 25,465 in the database. Commit 00e3f58 keeps the router's wires around each
+  extraction, as the stage did before; it needs one run of the ECO stage (about 90 minutes on 8 threads)
+  and a sign-off. That the DRC markers come from the same cause is inferred from route run 06 (DRC 0 with
+  the wires kept) and has to be shown by that run.
+- Setup margin after the ECO: +5.5 ps at SS, against +36.5 ps before the repair. The ECO's patches rip up
+  whole tiles and moved wires that the repair did not change; the worst path is a clock-gate enable from
+  the core reset synchronizer (`runs/paths_08.rst`).
+- Release 1.0 waits for a sign-off without misses.
