@@ -161,9 +161,10 @@ made the main one; every earlier stage kept its file.
 The stage took 5,477 s: 37 minutes for the first routing, 22 and 20 minutes for the two patches, each of
 which starts with pin access over the whole block and whole-block iterations. Hold went from -4.0 to +5.1
 ps and the slews from 39 to none, with 0 router violations. Setup fell from +36.5 to +20.1 ps in round 1 and
-to +5.5 ps in round 2, although round 2 changed only 39 nets: the patch's iterations rip up and reroute
-whole tiles, not only the changed nets, so a patch moves other wires too. The worst path was not compared
-between the rounds; the sign-off's figures below are those of the final database.
+to +5.5 ps in round 2, although round 2 changed only 39 nets. The patch's iterations work on whole tiles
+(its first iterations took five to six minutes each), which may move other wires too; the worst path was
+not compared between the rounds, so this is not shown. The sign-off's figures below are those of the final
+database.
 
 Sign-off of attempt 3
 ---------------------

@@ -127,7 +127,11 @@ folder; every result is rebuilt from the committed files.
   extraction, as the stage did before; it needs one run of the ECO stage (about 90 minutes on 8 threads)
   and a sign-off. That the DRC markers come from the same cause is inferred from route run 06 (DRC 0 with
   the wires kept) and has to be shown by that run.
-- Setup margin after the ECO: +5.5 ps at SS, against +36.5 ps before the repair. The ECO's patches rip up
-  whole tiles and moved wires that the repair did not change; the worst path is a clock-gate enable from
-  the core reset synchronizer (`runs/paths_08.rst`).
+- Setup margin after the ECO: +5.5 ps at SS, against +36.5 ps before the repair and +20.1 ps after its
+  first round, although the second round changed only 39 nets. The worst path, a clock-gate enable from
+  the core reset synchronizer (`runs/paths_08.rst`), was not compared between the rounds; the patches'
+  iterations reroute whole tiles, which may move wires that the repair did not change.
+- Noticed and not yet resolved: the views' plain timing of the shift mode at SS reads hold -67.1 ps
+  without port drivers (`build/flow/logs/9_views_shift.log`), where the sign-off reads +19.5 ps; the path
+  was not read.
 - Release 1.0 waits for a sign-off without misses.
