@@ -2,7 +2,7 @@ Route run 08: the ECO stage on the frozen outline
 =================================================
 
 Route run 06 went to fill without the ECO stage, so its hold miss at FF and its slews stood at sign-off.
-This record follows the ECO stage from route run 06's routed database to the final database, over four
+This record follows the ECO stage from route run 06's routed database to the final database, over six
 runs. Each started from the same routed database, which the flow rebuilds exactly on 8 threads.
 
 Reproduction of the routed database
@@ -45,8 +45,9 @@ slew and 10% capacitance margin, and rerouted the changed nets:
 
 The stage took 2,426 s, 28 minutes of it in detailed routing, and stopped with an error. The four
 violations left were corner spacing on M2, each between a rerouted net and a kept one (``_28377_`` and
-``net7555``, ``net2683`` and ``_29998_``, ``net2766`` and ``_28317_``, ``_27220_`` and ``net7557``). The
-router cannot move a kept net, since it has no guide, so it had nothing left to try. These lines were read
+``net7555``, ``net2683`` and ``_29998_``, ``net2766`` and ``_28317_``, ``_27220_`` and ``net7557``). At the
+time the cause was taken to be that the router cannot move a kept net, which has no guide; attempt 2
+below showed that rerouting both nets does not clear these markers. These lines were read
 from the stage's log before the next run overwrote it; the log itself was lost with the build folder.
 
 Trial: rerouting both nets of each violation
