@@ -70,8 +70,9 @@ Figures come from route run 08 unless the last column says otherwise; `runs/runs
 The test command is `make ci`. It runs the reference model's tests, the bench with coverage and mutants
 through `signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
 checks, `signoff --early` on the placed block, and a scan flush through every chain, side by side where
-they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 7fcad0b it
-took 828 s (14 minutes) beside one other run, and 1,268 s on commit 3cb0712 beside three; synthesis and
+they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 474e770 it
+took 743 s (12 minutes) alone, 828 s on commit 7fcad0b beside one other run, and 1,268 s on commit 3cb0712
+beside three; synthesis and
 placement set its length.
 
 | Command | What it does |
