@@ -519,8 +519,12 @@ itself, from the route stage's database before detailed routing, and repairs and
 session, in up to three rounds, each extracted again, with every unchanged cell locked. A detailed router
 started in a fresh session on a routed database did not converge on this block: it left the same violations
 at the pins of a few kept cells after patches and after a reroute of every net (route run 08). In one
-session the router keeps its own view of the block and reroutes only the changed nets. The repeated routing
-gives the route stage's result exactly, at the stage's fixed thread count.
+session the patches converged (route runs 08 and 09), although the router's log shows pin access over the
+whole block and whole-block iterations at each patch, so which kept wires it moves was not shown. The
+repeated routing gives the route stage's result exactly, at the stage's fixed thread count. Extraction
+rewrites every wire of the database in its own order and drops the router's patches, so the stage copies
+each wire before an extraction and puts it back after (route run 09: the final DEF holds the router's
+wires, and the GDS holds every wire of the database).
 
 RTL freeze
 ----------

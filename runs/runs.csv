@@ -23,3 +23,4 @@ eco_01,f3f2f78,eco,51.2,0.0,4.3,,0,8884,57044,route run 04's database in a fresh
 route_08,a0e660e,eco,,,,,4,,,attempt 1: route run 06's database reproduced exactly from a clean clone; 235 hold and 51 slew buffers; the patch stood at 4 corner-spacing violations for 14 iterations; stopped with an error
 route_08,90efa6c,eco,,,,,15,,,attempt 2: cleanup passes over 46 and 216 nets and a reroute of every net left the same corner-spacing boxes at kept cells' pins (15 violations); stopped with an error
 route_08,f01e1c7,eco,5.5,0.0,5.1,,0,8872,58254,attempt 3: routing and repair in one session; patches 4403 to 0 and 294 to 0 violations; two rounds; 0 slews
+route_09,00e3f58,signoff,5.5,0.0,5.1,,0,8872,58254,ECO stage with each wire copied and restored around extraction; same routing and repair as route_08 attempt 3; SIGNOFF PASS (29 passed) with the files of b9aafcd; own final checks pass

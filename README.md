@@ -9,61 +9,60 @@ as the level `upwind_fec`.
 
 ![Routed layout](doc/layout.png)
 
-Route run 08, the final database (flow of commit f01e1c7, RTL of d3ee2fa): cell density in green, macros in
+Route run 09, the final database (flow of commit 00e3f58, RTL of d3ee2fa): cell density in green, macros in
 grey with their pin edge in yellow, M7 straps in red (VDD) and blue (VSS), signal pins in white. Drawn by
 `flow/layout_picture.py` from `build/flow/8_final.odb`.
 
-**Status: not signed off.** The RTL is frozen at commit d3ee2fa and the outline at 216.86 x 166.86 um. Route
-run 08 took the frozen outline through every stage, the ECO stage included, and through the whole sign-off
-(the `signoff` command in both modes at SS, TT and FF) and the project's own final checks. Setup, hold and
-slew now pass at every corner in both modes: the ECO stage, which routes and repairs in one session since
-commit f01e1c7, took hold from -4.0 to +5.1 ps and 39 slews to none with 0 router violations
-(`runs/route_08.rst`). Three sign-off groups fail, all on the final database's wires: the layout check finds 8 M2 wire ends (up to
-6 nm each) that the GDS lacks, the DRC deck finds 16,651 V1 enclosures and 20 corner spacings in the GDS, and
-the router's own checker, reading the database again, finds 25,465 markers. The ECO stage's router ended
-with 0 violations; the cause is the stage's last extraction, which rewrites every wire in an order that the
-DEF-to-GDS stream cuts short and that the router misreads (the sign-off notes that no wire has a patch,
-since extraction drops them). Commit 00e3f58 keeps the router's wires around each extraction again, as the
-stage did before f01e1c7, but it has not yet run. The failing items stand in `signoff/pending`. The figures
-below come from route run 08, recorded in `runs/route_08.rst` and
-`runs/signoff.csv`; the sign-off read the files of commit 1602042.
+**Status: signed off, release 1.0.** The RTL is frozen at commit d3ee2fa and the outline at 216.86 x
+166.86 um. Route run 09 took the frozen outline through every stage, the ECO stage included, and `make
+signoff` gave `SIGNOFF PASS upwind_fec: 29 passed` (the `signoff` command in both modes at SS, TT and FF)
+with every own final check passing, from the files of commit b9aafcd with an empty pending list
+(`runs/route_09.rst`, `runs/signoff.csv`). The ECO stage routes and repairs in one session, and keeps the
+router's wires around each extraction (commit 00e3f58): hold went from -4.0 to +5.1 ps and 39 slews to
+none, with 0 router violations, 0 DRC violations and every wire of the database in the GDS.
 
-Release 1.0 is not named yet: it waits for a run of the ECO stage with that fix and a sign-off without misses.
+Release 1.0 is the commit tagged `v1.0`. Its figures come from route run 09, the sign-off of the files of
+commit b9aafcd; the release commit changes only records and documents after it. To rebuild it, check out
+`v1.0` and run `make signoff THREADS=8` (about four and a half hours from an empty build folder; the flow
+repeats exactly on 8 threads). `signoff run signoff/upwind_fec.toml --release` on route run 09's build,
+with the same files, gave `SIGNOFF PASS upwind_fec: 31 passed` (the 8 planted faults each caught, the 16
+recorded figures equal to `runs/signoff.csv`).
 
 ## Targets and results
 
-Figures come from route run 08 unless the last column says otherwise; `runs/runs.csv` lists every run.
+Figures come from route run 09 unless the last column says otherwise; `runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput `line_gbps` | at least 53.125 Gb/s | 53.186 | sign-off bench, route run 08, 1602042 |
-| Bench, 12 runs | pass | pass (15 items) | sign-off, route run 08 |
+| Throughput `line_gbps` | at least 53.125 Gb/s | 53.186 | sign-off bench, route run 09, b9aafcd |
+| Bench, 12 runs | pass | pass (15 items) | sign-off, route run 09 |
 | Wrap of the 15-bit `next` | crossed in simulation | pass, 32,928 flits (outside CI, `make wrap`) | bench run, 2d67b56 |
-| Gate simulation (synthesized and final netlists, from random and all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 08 |
-| Coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | sign-off, route run 08 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% in control (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 08 |
-| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 08 |
-| Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass | sign-off, route run 08 |
-| LVS, DRC, routing | pass | fail: 8 wire ends missing from the GDS; DRC 16,671 markers in 75 of 374 windows (V1.M2.EN.2, M2.S.6, M3.S.6); 25,465 router-checker markers; all on the wires that the ECO stage's last extraction reordered (route run 06: pass, DRC 0) | sign-off, route run 08 |
-| Setup, both modes, SS/TT/FF, extracted | no negative slack | +5.5 ps at SS (func), +179.4 ps at TT, +257.0 ps at FF; +8,514 ps at SS (shift) | sign-off, route run 08 |
-| Hold, both modes | no negative slack | +5.1 ps at FF, +12.2 ps at TT, +19.5 ps at SS, the same in both modes | sign-off, route run 08 |
-| Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 08 |
-| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | 49.1 ps, 24.5 ps | sign-off, route run 08 |
-| Insertion delay at SS | 350 ps, 420 ps behind the divider | 333.7 ps core, 288.7 ps AXI (extracted) | own check, route run 08 |
-| Skew | 80 ps | 75.6 ps core, 12.7 ps AXI (own check); 68.7 ps by the sign-off's measure | own check and sign-off, route run 08 |
-| Static IR drop at SS | 2.5% per rail | 1.92% (12.1 mV), worst rail | sign-off, route run 08 |
-| Power at the throughput workload | reported | 85.9 mW at TT (73.5 mW in the macros' models), with the activity of the sign-off's throughput run | sign-off, route run 08 |
-| Instances | about 50,000 | 58,254 placed, 49,753 synthesized logic cells | route run 08 |
-| Utilization | 46 +/- 1% on the final database | 45.94% | own check, route run 08 |
-| Outline | 1.3:1, fixed at RTL freeze | 216.864 x 166.860 um, 1.2997 | own check, route run 08 |
-| M6 and M7 strap share | at most 25% of tracks | 24.3% and 24.9% | own check, route run 08 |
-| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 08 |
-| SLVT share | at most 25% of cells | 2.25% (1,309 of 58,254) | own check, route run 08 |
-| Scan | 16 chains, balanced; flush through every chain | 15 of 743 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 08 |
-| Four-state reset check | no unknown control output | pass | own check, route run 08 |
-| LEF abstract | M1 to M7, every port a pin | pass, 697 ports | own check, route run 08 |
-| Hand-off views | each read back by another tool | pass | `make views`, route run 08 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; routing, DRC and LVS fail on the reordered wires | route run 08, 1602042 |
+| Gate simulation (synthesized and final netlists, from random and all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 09 |
+| Coverage | 90% of lines and branches | 99.0% of lines, 97.9% of branches | sign-off, route run 09 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% in control (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 09 |
+| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 09 |
+| Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass | sign-off, route run 09 |
+| LVS, DRC, routing | pass | pass: 0 DRC violations in 75 of 374 windows (the sign-off's draw), 0 router-checker markers, every database wire in the GDS | sign-off, route run 09 |
+| Setup, both modes, SS/TT/FF, extracted | no negative slack | +5.5 ps at SS (func), +179.4 ps at TT, +257.0 ps at FF; +8,514 ps at SS (shift) | sign-off, route run 09 |
+| Hold, both modes | no negative slack | +5.1 ps at FF, +12.2 ps at TT, +19.5 ps at SS, the same in both modes | sign-off, route run 09 |
+| Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 09 |
+| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | 49.1 ps, 24.5 ps | sign-off, route run 09 |
+| Insertion delay at SS | 350 ps, 420 ps behind the divider | 333.7 ps core, 288.7 ps AXI (extracted) | own check, route run 09 |
+| Skew | 80 ps | 75.6 ps core, 12.7 ps AXI (own check); 68.7 ps by the sign-off's measure | own check and sign-off, route run 09 |
+| Static IR drop at SS | 2.5% per rail | 1.92% (12.1 mV), worst rail | sign-off, route run 09 |
+| Power at the throughput workload | reported | 85.9 mW at TT (73.5 mW in the macros' models), with the activity of the sign-off's throughput run (the bench's `line_gbps` run), an estimate since the macros' power is only what their models state | sign-off, route run 09 |
+| Instances | about 50,000 | 58,254 placed, 49,753 synthesized logic cells | route run 09 |
+| Utilization | 46 +/- 1% on the final database | 45.94% | own check, route run 09 |
+| Outline | 1.3:1, fixed at RTL freeze | 216.864 x 166.860 um, 1.2997 | own check, route run 09 |
+| M6 and M7 strap share | at most 25% of tracks | 24.3% and 24.9% | own check, route run 09 |
+| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 09 |
+| SLVT share | at most 25% of cells | 2.25% (1,309 of 58,254) | own check, route run 09 |
+| Scan | 16 chains, balanced; flush through every chain | 15 of 743 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 09 |
+| Four-state reset check | no unknown control output | pass | own check, route run 09 |
+| LEF abstract | M1 to M7, every port a pin | pass, 697 ports | own check, route run 09 |
+| Hand-off views | each read back by another tool | pass | `make views`, route run 09 |
+| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; not applicable: frozen, antenna, levels, faults, record | route run 09, b9aafcd |
+| Release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS: 31 checks pass, faults 8 of 8 caught, record 16 of 16 | route run 09, b9aafcd |
 
 ## Building and testing
 
@@ -119,20 +118,29 @@ folder; every result is rebuilt from the committed files.
 
 ## Open items
 
-`signoff/pending` lists what is open.
+`signoff/pending` is empty: nothing of the sign-off is open.
 
-- Wires of the final database. Route run 08's ECO stage routed and repaired in one session and ended with 0
-  router violations, hold +5.1 ps and no slew over, but its last extraction left every wire in extraction's
-  order. The GDS stream then cut 8 M2 wire ends, the DRC deck found 16,671 markers in the GDS, and the
-  router's checker found 25,465 in the database. Commit 00e3f58 keeps the router's wires around each
-  extraction, as the stage did before; it needs one run of the ECO stage (about 90 minutes on 8 threads)
-  and a sign-off. That the DRC markers come from the same cause is inferred from route run 06 (DRC 0 with
-  the wires kept) and has to be shown by that run.
+- `make signoff` for route run 09 ran in a build folder whose stages up to detailed routing were up to date
+  by their content stamps (built from an empty folder in route run 08, and shown there to rebuild to
+  identical files); it was not run from an empty build folder on the release commit.
+- The DRC deck judged 75 of the die's 374 windows, the sign-off's default draw; the other windows were
+  not run.
 - Setup margin after the ECO: +5.5 ps at SS, against +36.5 ps before the repair and +20.1 ps after its
   first round, although the second round changed only 39 nets. The worst path, a clock-gate enable from
-  the core reset synchronizer (`runs/paths_08.rst`), was not compared between the rounds; the patches'
+  the core reset synchronizer (`runs/paths_09.rst`), was not compared between the rounds; the patches'
   iterations reroute whole tiles, which may move wires that the repair did not change.
-- Noticed and not yet resolved: the views' plain timing of the shift mode at SS reads hold -67.1 ps
-  without port drivers (`build/flow/logs/9_views_shift.log`), where the sign-off reads +19.5 ps; the path
-  was not read.
-- Release 1.0 waits for a sign-off without misses.
+- Noticed and not yet resolved: the views' own timing of the netlist and SPEF, without the sign-off's
+  derates and port drivers, reads hold -0.3 ps in the functional mode at FF and -67.1 ps in the shift mode
+  at SS (`build/flow/logs/9_views_*.log`), where the sign-off reads +5.1 and +19.5 ps. The port report
+  puts the first at the `dsp_*` inputs (the integration notes list it). The second was read in OpenSTA on
+  the views (netlist, SS SPEF, shift SDC): it runs from `u_regs.clear_request` on `axi_clk` to the D pin of
+  `u_regs.u_counters.clear_seen` on `core_clk`, and `axi_clk` starts at its gate with no source latency
+  (59.3 ps at the launch register, where the functional session reads a mean of 246.1 ps), so the launch
+  is about 190 ps early. In shift that register takes SI, whose hold reads +77.4 ps. Why OpenSTA drops
+  the generated clock's source latency under the shift SDC was not found.
+- The ECO stage's opening comment (`flow/eco.tcl`) says that its router reroutes only the nets that the
+  repair changed; the stage's log shows pin access over the whole block and whole-block iterations at
+  each patch (`runs/route_09.rst`). The comment was left as it is, since any change to the file makes the
+  stage run again (about 95 minutes); the specification's flow section states what the log shows.
+- Power: 85.9 mW at the throughput workload, 73.5 mW of it in the macros' models, which are typical-only
+  abstracts; the figure is an estimate.
