@@ -157,6 +157,20 @@ own final checks (clock tree on RVT cells, SLVT overuse, extra M7 straps, an M8 
 scan enable, an unreset ARQ peer flop, shifted feed points, an M8 obstruction in the abstract) were each
 caught by their check.
 
+Other DRC windows
+-----------------
+
+The DRC deck judges 75 of the die's 374 windows, drawn by a seed. ``signoff run signoff/upwind_fec.toml
+--only drc --seed N -j 4`` ran with seeds 2 and 3 on the same GDS, each into its own folder:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1439 s     (seed 2; 70182 markers in the 14 rules that stock blocks break too)
+   PASS  drc          3 of 3 items passed, 1457 s     (seed 3; 67149 markers in those rules)
+
+The three draws share some windows; by the content of their window files they hold 150 distinct windows
+of 374. The other windows were not run.
+
 What was not run
 ----------------
 
