@@ -161,15 +161,23 @@ Other DRC windows
 -----------------
 
 The DRC deck judges 75 of the die's 374 windows, drawn by a seed. ``signoff run signoff/upwind_fec.toml
---only drc --seed N -j 4`` ran with seeds 2 and 3 on the same GDS, each into its own folder:
+--only drc --seed N -j 4`` ran with seeds 2 to 9 on the same GDS, three at a time, each into its own
+folder. Every draw passed:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 1439 s     (seed 2; 70182 markers in the 14 rules that stock blocks break too)
-   PASS  drc          3 of 3 items passed, 1457 s     (seed 3; 67149 markers in those rules)
+   PASS  drc          3 of 3 items passed, 1439 s     (seed 2; 70182 markers in the rules that stock blocks break too)
+   PASS  drc          3 of 3 items passed, 1457 s     (seed 3; 67149)
+   PASS  drc          3 of 3 items passed, 1597 s     (seed 4; 67650)
+   PASS  drc          3 of 3 items passed, 1576 s     (seed 5; 62298)
+   PASS  drc          3 of 3 items passed, 1428 s     (seed 6; 71739)
+   PASS  drc          3 of 3 items passed, 1590 s     (seed 7; 56989)
+   PASS  drc          3 of 3 items passed, 1582 s     (seed 8; 64874)
+   PASS  drc          3 of 3 items passed, 1600 s     (seed 9; 60176)
 
-The three draws share some windows; by the content of their window files they hold 150 distinct windows
-of 374. The other windows were not run.
+The draws share windows. Compared by the content of their window files, with the GDS time stamps set to
+zero, the sign-off's draw and these eight hold 231 distinct windows of 374. The other 143 windows were
+not run.
 
 What was not run
 ----------------

@@ -42,7 +42,7 @@ Figures come from route run 09 unless the last column says otherwise; `runs/runs
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% in control (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 09 |
 | Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 09 |
 | Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass | sign-off, route run 09 |
-| LVS, DRC, routing | pass | pass: 0 DRC violations in 75 of 374 windows (the sign-off's draw; 150 distinct windows with seeds 2 and 3), 0 router-checker markers, every database wire in the GDS | sign-off, route run 09 |
+| LVS, DRC, routing | pass | pass: 0 DRC violations in 75 of 374 windows (the sign-off's draw; 231 distinct windows with seeds 2 to 9, all passing), 0 router-checker markers, every database wire in the GDS | sign-off, route run 09 |
 | Setup, both modes, SS/TT/FF, extracted | no negative slack | +5.5 ps at SS (func), +179.4 ps at TT, +257.0 ps at FF; +8,514 ps at SS (shift) | sign-off, route run 09 |
 | Hold, both modes | no negative slack | +5.1 ps at FF, +12.2 ps at TT, +19.5 ps at SS, the same in both modes | sign-off, route run 09 |
 | Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 09 |
@@ -69,10 +69,10 @@ Figures come from route run 09 unless the last column says otherwise; `runs/runs
 The test command is `make ci`. It runs the reference model's tests, the bench with coverage and mutants
 through `signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
 checks, `signoff --early` on the placed block, and a scan flush through every chain, side by side where
-they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 474e770 it
-took 743 s (12 minutes) alone, 828 s on commit 7fcad0b beside one other run, and 1,268 s on commit 3cb0712
-beside three; synthesis and
-placement set its length.
+they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 9e3466b it
+took 728 s (12 minutes) beside two DRC runs of 4 threads each, 743 s on commit 474e770 alone, 828 s on
+commit 7fcad0b beside one other run, and 1,268 s on commit 3cb0712 beside three; synthesis and placement
+set its length.
 
 | Command | What it does |
 |---|---|
@@ -123,9 +123,9 @@ folder; every result is rebuilt from the committed files.
 - `make signoff` for route run 09 ran in a build folder whose stages up to detailed routing were up to date
   by their content stamps (built from an empty folder in route run 08, and shown there to rebuild to
   identical files); it was not run from an empty build folder on the release commit.
-- The DRC deck judges 75 of the die's 374 windows a run. The sign-off's default draw and two more
-  (`--only drc --seed 2` and `--seed 3`) passed, 150 distinct windows in all; the other windows were not
-  run.
+- The DRC deck judges 75 of the die's 374 windows a run. The sign-off's default draw and eight more
+  (`--only drc --seed 2` to `--seed 9`) passed, 231 distinct windows in all; the other 143 windows were
+  not run.
 - Setup margin after the ECO: +5.5 ps at SS, against +36.5 ps before the repair and +20.1 ps after its
   first round, although the second round changed only 39 nets. The worst path, a clock-gate enable from
   the core reset synchronizer (`runs/paths_09.rst`), was not compared between the rounds; the patches'
