@@ -318,8 +318,28 @@ The divider is a toggle flop that drives the enable of an integrated clock gate.
 both resets are asserted, so a core reset alone leaves ``axi_clk`` running. Each reset pin is synchronized
 on ``core_clk``, which always runs, and every flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The AXI reset is stretched to cover at least two ``axi_clk`` edges after the divider
-runs. The decoder's clock gate is open whenever a job is offered, a decode or drain is running, or the core
-reset is asserted, so that the decoder sees its reset.
+runs.
+
+The decoder's branch clock runs in cycle t+1 when, in cycle t, the decoder requested its clock (a job is
+offered, a decode or drain is running, or one of its one-cycle flags is set) or the core reset was
+asserted. The request and the reset are registered in the clock and reset unit, and that register is the
+enable of the branch gate, so that neither reaches the decoder's clock-gate clones across the die in the
+cycle in which it changes (route run 09's worst setup path ran from the core reset synchronizer through
+0.93 ns of logic and buffers to the enable of a cloned decoder gate, with 5.5 ps left; the decoder's own
+request terms had 7.9 ps). Three consequences follow, and none reaches a port:
+
+- A job offered to an idle decoder is taken one cycle later than an offer that meets a running clock: the
+  decoder's ``job_ready`` is 0 in a cycle whose end brings no branch edge, and the offer is held until it is
+  taken. A running decoder takes an offer as before.
+- When the request falls, the branch takes one more edge with every request term at 0. The decoder is then
+  idle, and such an edge leaves it idle.
+- A core reset reaches the decoder's registers from the first cycle in which the branch runs, which is the
+  cycle after the reset is asserted at the latest, and the branch takes one more edge after the reset ends.
+  The pin is held low for at least 8 core cycles, so the synchronized reset lasts at least 7, and the
+  decoder takes its reset on at least 6 edges.
+
+The first cycle in which each port accepts a transfer after each reset is unchanged by this register
+(interface, Clocks and resets).
 
 The modes are ``func`` and ``shift``. In ``shift`` the clock runs at 100 MHz with ``scan_en`` = 1 and
 ``test_mode`` = 1, and the clock gates pass the clock through their test enables. Every flop is a scan flop
@@ -329,8 +349,9 @@ differ by at most one flop: on placement run 03 they hold 740 or 741 flops and t
 flush check expects each chain's output after exactly its length, inverted when the chain has an odd number
 of inversions, with both reset pins released.
 
-In ``shift`` the reset pins reach the registers and the clock-gate enables through the scan-mode bypass of
-their synchronizers. The tester holds both pins still through the whole shift, and the scan flush bench
+In ``shift`` the reset pins reach the registers and the divider's clock-gate enable through the scan-mode
+bypass of their synchronizers; the decoder's gate enable is the scan flop that registers its request, and
+every gate passes the clock through its test enable while ``scan_en`` is 1. The tester holds both pins still through the whole shift, and the scan flush bench
 asserts that. The constraints give them the tester's input budget there (0 to 400 ps) and a bound of one
 shift period, in place of the functional bound of one core period into the synchronizers. The flow times
 its own constraint mode with ``scan_en`` and ``test_mode`` both free, so the bypass paths are repaired at
@@ -442,7 +463,8 @@ arrive together:
 
 - Synthesis gives one clock gate to each enable. Before the tree, each gate is cloned into leaf-level copies
   that drive at most 16 registers within 40 um, placed at their registers' centre. The gates behind the
-  decoder's branch gate are moved onto ``core_clk``, with their enable ANDed with the decoder's enable. This
+  decoder's branch gate are moved onto ``core_clk``, with their enable ANDed with the branch gate's enable,
+which is a register output. This
   is exact, because both latches open while the clock is low: Lat(a | s) & Lat(b | s) = Lat((a & b) | s)
   for one scan enable s.
 - Free registers get a BUFx3 of about the same delay as a gate clone, in clusters of the same size. The

@@ -1,8 +1,11 @@
 # Last hold, setup, slew and capacitance repairs on extracted parasitics
 #
 # The stage routes the block in detail itself, from the route stage's database before
-# detailed routing, and repairs and reroutes in the same session. The detailed router then
-# keeps its own state between its runs and reroutes only the nets that the repair changed.
+# detailed routing, and repairs and reroutes in the same session. Only the nets that a
+# repair changed lose their wires and are routed again, but each later detailed routing
+# reads the whole block again: its log shows pin access over the whole block and
+# whole-block iterations, and the other nets' wires may be moved where they meet a
+# violation.
 # A router that starts in a fresh session from a routed database does not converge here:
 # on the frozen outline it left the same corner-spacing and end-of-line violations at the
 # pins of a few kept AO22 and AO221 cells after a patch, after a patch with every net within
@@ -25,8 +28,8 @@ file mkdir $flow_dir/reports
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# The block is extracted as the route stage and the sign-off extract it: with the kit's
-# own rules, and the SPEF read for each corner alone. Extraction rewrites every wire of the
+# The block is extracted as the route stage and the sign-off extract it: with the
+# seven-metal rules, and the SPEF read for each corner alone. Extraction rewrites every wire of the
 # database in another order, with points whose extension differs from the router's; the
 # DEF of such a wire streams to GDS with up to 6 nm missing at a segment's end (8 places
 # in route run 08, where the sign-off's layout check failed on them). Each wire is
@@ -34,7 +37,7 @@ set block [ord::get_db_block]
 # read, and the extraction results are dropped, so the database holds the router's wires.
 define_process_corner -ext_model_index 0 X
 proc read_extracted_parasitics {name} {
-  global block flow_dir kit_dir timing_corners
+  global block flow_dir rcx_rules timing_corners
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -42,7 +45,7 @@ proc read_extracted_parasitics {name} {
     }
   }
 
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rcx_rules
   write_spef $flow_dir/$name.spef
   foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $flow_dir/$name.spef
@@ -117,8 +120,17 @@ if {$markers > 0} {
   error "eco: the first detailed routing left $markers violations"
 }
 stage_elapsed "first detailed routing"
+# The worst setup path after each extraction, so that a change of slack between rounds can
+# be traced to the cells and wires that made it
+proc report_worst_path {name} {
+  global flow_dir
+  report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 4 > $flow_dir/reports/eco_worst_$name.txt
+}
+
 read_extracted_parasitics 6_route
 report_stage_timing "routed"
+report_worst_path routed
 set electrical [report_electrical "on extracted parasitics"]
 if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
   puts "eco: no violation, the routed database is kept"
@@ -277,7 +289,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set listing [open $flow_dir/reports/eco_nets_$round.txt w]
   puts $listing [join $reroute \n]
   close $listing
-  puts "eco: round $round: [llength $reroute] nets to reroute, every other signal net keeps its wire"
+  puts "eco: round $round: [llength $reroute] nets to reroute, every other signal net goes to the router with its wire"
   stage_elapsed "round $round global routing of the changed nets"
 
   # Detailed routing of the changed nets, which the router of this session takes as a patch
@@ -299,6 +311,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   read_extracted_parasitics 7_eco_$round
   report_stage_timing "after round $round"
+  report_worst_path round_$round
   set electrical [report_electrical "after round $round"]
   if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
     break

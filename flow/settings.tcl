@@ -10,6 +10,11 @@ set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_lef_dir $kit_dir/lef
 set kit_lib_dir $kit_dir/lib/NLDM
 set tech_lef $tech_dir/asap7_tech_m7.lef
+
+# Extraction rules of the seven-metal stack, written by flow/tech.py from the kit's rules.
+# ASAP7 has one rule set for every corner, so SS, TT and FF share this file, as they do in
+# the sign-off's corner list.
+set rcx_rules $tech_dir/rcx_m7.rules
 set macro_names {fakeregfile_128x64 fakeram7_256x256}
 
 # Threshold flavours; the first one gives the flops and the clock gates

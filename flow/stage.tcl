@@ -32,15 +32,14 @@ proc read_corner_libraries {} {
   }
 }
 
-# Routed parasitics for every corner, extracted as sign-off extracts them
-# The kit's own rules are used, as in sign-off. The seven-metal copy of them that flow/tech.py
-# writes gave 5.3% more wire capacitance on route run 03 (86.4 against 82.0 pF).
+# Routed parasitics for every corner, extracted as sign-off extracts them: with the
+# seven-metal rules of flow/tech.py, which the sign-off's corner list names too.
 # The SPEF is read for each corner on its own. Read once for all corners, the fast corner
 # was timed with the slow corner's pin capacitance, which cost up to 0.8 ps of hold at FF.
 proc read_routed_parasitics {spef} {
-  global kit_dir timing_corners
+  global rcx_rules timing_corners
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rcx_rules
   write_spef $spef
   foreach corner [dict keys $timing_corners] {
     read_spef -corner $corner $spef

@@ -61,6 +61,7 @@ module upwind_fec (
   logic axi_clk;
   logic dec_clk;
   logic dec_clk_enable;
+  logic dec_clk_running;
   logic core_reset;
   logic axi_reset;
   logic link_reset;
@@ -74,6 +75,7 @@ module upwind_fec (
     .dec_clk_enable (dec_clk_enable),
     .axi_clk        (axi_clk),
     .dec_clk        (dec_clk),
+    .dec_clk_running(dec_clk_running),
     .core_reset     (core_reset),
     .axi_reset      (axi_reset),
     .link_reset     (link_reset),
@@ -216,6 +218,7 @@ module upwind_fec (
     .drain_ok         (drain_ok),
     .busy             (dec_busy),
     .clock_enable     (dec_clk_enable),
+    .clock_running    (dec_clk_running),
     .ev_iteration     (ev_iteration)
   );
 

@@ -41,9 +41,9 @@ proc check_all {} {
   set block [ord::get_db_block]
   set clock_net [$block findNet core_clk]
   if {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"} {
-    # The kit's extraction rules, as the flow's routed timing and the sign-off use
+    # The seven-metal extraction rules, as the flow's routed timing and the sign-off use
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::rcx_rules
     set spef [file join [file dirname $input] check_clock_tree.spef]
     write_spef $spef
     read_spef $spef

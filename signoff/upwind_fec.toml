@@ -12,6 +12,23 @@ sdc = ["constraints/clocks.sdc", "constraints/core_ports.sdc", "constraints/axi_
 name = "shift"
 sdc = ["constraints/clocks.sdc", "constraints/core_ports.sdc", "constraints/axi_ports.sdc", "constraints/reset_test.sdc"]
 
+# Corners, each extracted with the seven-metal rules that flow/tech.py writes from the kit's
+# rules. ASAP7 has one extraction rule set for every corner, so the three share one file.
+[[corner]]
+name = "SS"
+role = "slow"
+rcx = "build/flow/tech/rcx_m7.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+rcx = "build/flow/tech/rcx_m7.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+rcx = "build/flow/tech/rcx_m7.rules"
+
 # Seven-metal stack: the technology LEF without M8, M9 and their vias
 [platform]
 lef = [

@@ -3,8 +3,10 @@
 // core_clk through a clock gate whose enable toggles every cycle. The toggle is
 // held only while both resets are asserted, and the gate then stays open so that
 // the AXI domain sees its reset. The AXI reset is stretched until axi_clk has
-// risen twice more, and the decoder branch clock is gated by the decoder's own
-// enable except during a core reset.
+// risen twice more. The decoder branch clock runs in the cycle after the
+// decoder requests it or a core reset is asserted: the request is registered
+// here, so that neither the request nor the reset crosses the die to the
+// branch's clock gates in the cycle in which it changes.
 module fec_clkrst (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -14,6 +16,7 @@ module fec_clkrst (
   input  logic dec_clk_enable,
   output logic axi_clk,
   output logic dec_clk,
+  output logic dec_clk_running,
   output logic core_reset,
   output logic axi_reset,
   output logic link_reset,
@@ -87,10 +90,20 @@ module fec_clkrst (
 
   assign axi_reset = test_mode ? ~axi_rst_n : axi_reset_stretch;
 
-  // Decoder branch clock
+  // Decoder branch clock. The gate's enable is a register on core_clk: the
+  // branch runs in cycle t+1 when the decoder requested its clock in cycle t
+  // or the core reset was asserted then. A request rises from idle only with
+  // a job offer, which waits a cycle for the gate to open (the decoder's
+  // job_ready carries dec_clk_running for that); when the request falls, the
+  // branch takes one more edge with every request term low, which leaves the
+  // decoder idle.
   logic decoder_gate_enable;
 
-  assign decoder_gate_enable = dec_clk_enable | core_reset;
+  always_ff @(posedge core_clk) begin
+    decoder_gate_enable <= dec_clk_enable | core_reset;
+  end
+
+  assign dec_clk_running = decoder_gate_enable;
 
   fec_clock_gate u_decoder_clock_gate (
     .clk         (core_clk),

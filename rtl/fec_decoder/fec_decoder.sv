@@ -27,8 +27,14 @@ module fec_decoder
   output logic         drain_ok,
   output logic         busy,
   output logic         clock_enable,
+  input  logic         clock_running,
   output logic         ev_iteration
 );
+
+  // A job is taken only in a cycle that ends on an edge of the branch clock
+  logic        sequencer_job_ready;
+
+  assign job_ready = sequencer_job_ready & clock_running;
 
   // Sequencer controls
   logic        vn_read_step;
@@ -115,7 +121,7 @@ module fec_decoder
     .reset               (reset),
     .cfg_iter_limit      (cfg_iter_limit),
     .job_valid           (job_valid),
-    .job_ready           (job_ready),
+    .job_ready           (sequencer_job_ready),
     .job_slot            (job_slot),
     .job_combine         (job_combine),
     .job_held_slot       (job_held_slot),
