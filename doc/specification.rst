@@ -531,10 +531,15 @@ project's own scripts measure what it does not: insertion and skew, SLVT share, 
 utilization, the M6 and M7 grid share, no shape above M7 in the GDS, scan flush through every chain, a
 four-state simulation with no unknown control output after reset, and the floorplan and scan checks in CI.
 
-The flow's routed timing extracts with the kit's rules, as the sign-off does, and reads the parasitics once
-for each corner. The seven-metal rules that ``flow/tech.py`` writes gave 5.3% more wire capacitance on route
-run 03 (86.4 against 82.0 pF), mostly as ground capacitance on nets topped by M3 and M4; with them the flow's
-hold figures were up to 2.8 ps off the sign-off's. The hold misses of route run 03 came from the last hold
+The flow's routed timing, the ECO stage, the clock-tree check, the views' SPEF and the sign-off's three
+corners all extract with the seven-metal rules that ``flow/tech.py`` writes, and the flow reads the
+parasitics once for each corner. ASAP7 has one rule set for every corner. The kit's own rule file, which
+describes ten metals, reads 5.4% less wire capacitance on a seven-metal technology (84.7 against 89.3 pF on
+route run 09's final database), because OpenRCX indexes its over-and-under tables by the file's layer count
+when it reads them and by the technology's when it looks them up: 20 of the 35 such tables of M2 to M6 are
+read for the wrong neighbours, M3 over M2 under M4 among them. The seven-metal file, whose layer count
+matches the technology, gives each lookup its own table, and a hand-worked wire matches it
+(``runs/rcx_01.rst``). Route run 09 and release 1.0 were timed and signed off with the kit's file. The hold misses of route run 03 came from the last hold
 repair running on global-route estimates, which read the ``scan_in`` paths up to 18 ps optimistic, so the
 ECO stage repairs hold, slew and capacitance on the extracted parasitics. It routes the block in detail
 itself, from the route stage's database before detailed routing, and repairs and reroutes in the same

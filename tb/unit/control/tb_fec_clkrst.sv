@@ -13,6 +13,7 @@ module tb_fec_clkrst;
   logic dec_clk_enable = 1'b0;
   logic axi_clk;
   logic dec_clk;
+  logic dec_clk_running;
   logic core_reset;
   logic axi_reset;
   logic link_reset;
@@ -27,6 +28,7 @@ module tb_fec_clkrst;
     .dec_clk_enable (dec_clk_enable),
     .axi_clk        (axi_clk),
     .dec_clk        (dec_clk),
+    .dec_clk_running(dec_clk_running),
     .core_reset     (core_reset),
     .axi_reset      (axi_reset),
     .link_reset     (link_reset),
@@ -71,6 +73,13 @@ module tb_fec_clkrst;
   int reset_edges = 0;
   int min_reset_edges = 1000;
 
+  // The branch gate's enable is registered: the cycle after a request or a
+  // core reset ends on a branch edge. The logs are indexed by the cycle whose
+  // end is the edge.
+  logic gate_enable_model;
+  logic dec_edge_log [1024];
+  logic core_reset_log [1024];
+
   always @(posedge core_clk) begin
     core_pin_history = {core_pin_history[1:0], core_rst_n};
     axi_pin_history = {axi_pin_history[1:0], axi_rst_n};
@@ -95,8 +104,12 @@ module tb_fec_clkrst;
       if (cycle_link_reset && axi_phase !== 1'b0) begin
         fail("axi_phase runs while both resets are asserted");
       end
-      if (dec_clk !== (cycle_dec_enable | cycle_core_reset | cycle_scan_en)) begin
-        fail("dec_clk edge");
+      if (dec_clk !== (gate_enable_model | cycle_scan_en)) begin
+        fail($sformatf("dec_clk edge %b, expected %b (request or core reset %b in the cycle before)", dec_clk,
+                       gate_enable_model | cycle_scan_en, gate_enable_model));
+      end
+      if (dec_clk_running !== (cycle_dec_enable | cycle_core_reset)) begin
+        fail($sformatf("dec_clk_running %b, expected %b", dec_clk_running, cycle_dec_enable | cycle_core_reset));
       end
       if (!test_mode && core_reset !== ~core_pin_history[1]) begin
         fail("core_reset is not the pin delayed by two cycles");
@@ -129,6 +142,9 @@ module tb_fec_clkrst;
         end
       end
     end
+    dec_edge_log[cycle] = dec_clk;
+    core_reset_log[cycle] = cycle_core_reset;
+    gate_enable_model = cycle_dec_enable | cycle_core_reset;
   end
 
   task automatic wait_cycles(input int count);
@@ -142,7 +158,21 @@ module tb_fec_clkrst;
     end
   endtask
 
+  // Branch edges expected at the end of cycles first to last
+  task automatic expect_dec_edges(input int first, input int last, input logic expected, input string what);
+    for (int c = first; c <= last; c++) begin
+      if (dec_edge_log[c] !== expected) begin
+        fail($sformatf("%s: dec_clk edge at the end of cycle %0d is %b, expected %b", what, c, dec_edge_log[c],
+                       expected));
+      end
+    end
+  endtask
+
   int edges_before;
+  int request_cycle;
+  int reset_first;
+  int reset_last;
+  int reset_edge_count;
 
   initial begin
     // Power-on with both resets
@@ -166,6 +196,7 @@ module tb_fec_clkrst;
 
     // Core reset alone leaves axi_clk running
     edges_before = axi_edges;
+    request_cycle = cycle + 1;
     core_rst_n = 1'b0;
     wait_cycles(8);
     expect_level(core_reset, 1'b1, "core_reset");
@@ -176,6 +207,32 @@ module tb_fec_clkrst;
     end
     core_rst_n = 1'b1;
     wait_cycles(6);
+
+    // The branch runs from the cycle after the core reset rises, and once more after it falls
+    reset_first = 0;
+    reset_last = 0;
+    reset_edge_count = 0;
+    for (int c = request_cycle; c <= cycle; c++) begin
+      if (core_reset_log[c] === 1'b1 && reset_first == 0) begin
+        reset_first = c;
+      end
+      if (core_reset_log[c] === 1'b1) begin
+        reset_last = c;
+      end
+      if (core_reset_log[c] === 1'b1 && dec_edge_log[c] === 1'b1) begin
+        reset_edge_count++;
+      end
+    end
+    if (reset_first != request_cycle + 2 || reset_last != request_cycle + 9) begin
+      fail($sformatf("core reset in cycles %0d to %0d, expected %0d to %0d", reset_first, reset_last,
+                     request_cycle + 2, request_cycle + 9));
+    end
+    expect_dec_edges(request_cycle, reset_first, 1'b0, "core reset, up to its first cycle");
+    expect_dec_edges(reset_first + 1, reset_last + 1, 1'b1, "core reset, from the next cycle to one after it");
+    expect_dec_edges(reset_last + 2, cycle, 1'b0, "core reset, after the extra edge");
+    if (reset_edge_count < 6) begin
+      fail($sformatf("decoder takes the core reset on %0d edges, at least 6 expected", reset_edge_count));
+    end
 
     // AXI reset alone, one cycle at the pin
     edges_before = axi_edges;
@@ -220,16 +277,54 @@ module tb_fec_clkrst;
     axi_rst_n = 1'b1;
     wait_cycles(12);
 
-    // Decoder branch clock follows its enable
+    // Decoder branch clock follows its enable one cycle later
     edges_before = dec_edges;
     wait_cycles(6);
     if (dec_edges != edges_before) begin
       fail("dec_clk runs while disabled");
     end
+    request_cycle = cycle + 1;
     dec_clk_enable = 1'b1;
     wait_cycles(6);
     dec_clk_enable = 1'b0;
     wait_cycles(4);
+    expect_dec_edges(request_cycle, request_cycle, 1'b0, "request from idle, its first cycle");
+    expect_dec_edges(request_cycle + 1, request_cycle + 5, 1'b1, "request held");
+    expect_dec_edges(request_cycle + 6, request_cycle + 6, 1'b1, "extra edge after the request falls");
+    expect_dec_edges(request_cycle + 7, request_cycle + 9, 1'b0, "after the extra edge");
+
+    // One-cycle request
+    request_cycle = cycle + 1;
+    dec_clk_enable = 1'b1;
+    wait_cycles(1);
+    dec_clk_enable = 1'b0;
+    wait_cycles(4);
+    expect_dec_edges(request_cycle, request_cycle, 1'b0, "one-cycle request, its own cycle");
+    expect_dec_edges(request_cycle + 1, request_cycle + 1, 1'b1, "one-cycle request, the next cycle");
+    expect_dec_edges(request_cycle + 2, request_cycle + 4, 1'b0, "one-cycle request, later cycles");
+
+    // Request held across a core reset: no cycle is skipped and one edge follows the end of both
+    request_cycle = cycle + 1;
+    dec_clk_enable = 1'b1;
+    wait_cycles(2);
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    dec_clk_enable = 1'b0;
+    wait_cycles(4);
+    core_rst_n = 1'b1;
+    wait_cycles(6);
+    reset_last = 0;
+    for (int c = request_cycle; c <= cycle; c++) begin
+      if (core_reset_log[c] === 1'b1) begin
+        reset_last = c;
+      end
+    end
+    if (reset_last != request_cycle + 11) begin
+      fail($sformatf("core reset ends in cycle %0d, expected %0d", reset_last, request_cycle + 11));
+    end
+    expect_dec_edges(request_cycle, request_cycle, 1'b0, "request before a core reset, its first cycle");
+    expect_dec_edges(request_cycle + 1, reset_last + 1, 1'b1, "request, then a core reset");
+    expect_dec_edges(reset_last + 2, cycle, 1'b0, "after a core reset that outlasts the request");
 
     // Scan shift passes both clocks
     scan_en = 1'b1;

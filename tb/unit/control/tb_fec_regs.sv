@@ -11,6 +11,7 @@ module tb_fec_regs;
   logic axi_rst_n = 1'b0;
   logic axi_clk;
   logic dec_clk;
+  logic dec_clk_running;
   logic core_reset;
   logic axi_reset;
   logic link_reset;
@@ -27,6 +28,7 @@ module tb_fec_regs;
     .dec_clk_enable (1'b0),
     .axi_clk        (axi_clk),
     .dec_clk        (dec_clk),
+    .dec_clk_running(dec_clk_running),
     .core_reset     (core_reset),
     .axi_reset      (axi_reset),
     .link_reset     (link_reset),

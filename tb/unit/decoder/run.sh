@@ -5,9 +5,10 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${OUT:-$ROOT/build/decoder/unit}
 SEED=${SEED:-1}
 JOBS=${JOBS:-30}
+THREADS=${THREADS:-8}
 mkdir -p "$OUT"
 python3 "$ROOT/tb/unit/decoder/make_vectors.py" "$OUT/vectors" --seed "$SEED" --random-jobs "$JOBS" $CORRUPT > "$OUT/notes.log"
-verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "$THREADS" -Wno-fatal -Wno-lint -Wno-style \
   --x-assign unique --x-initial unique \
   -Mdir "$OUT/obj" --top-module tb_fec_decoder \
   "$ROOT/rtl/fec_pkg.sv" "$ROOT/rtl/macros/fakeregfile_128x64.sv" "$ROOT/rtl/common/fec_rf_128x64.sv" \

@@ -5,18 +5,25 @@ module tb_fec_decoder;
 
   localparam int MAX_JOBS = 256;
 
-  // Clock, gated as by the branch clock gate
+  // Clock, gated as by the branch clock gate. Its enable is the request or the
+  // reset registered on core_clk, as in the clock and reset unit, so a cycle
+  // ends on a branch edge when the cycle before it requested one.
   logic core_clk = 1'b0;
   logic reset;
   logic clock_enable;
+  logic clock_running;
   logic enable_latch;
   logic dec_clk;
 
   always #0.5 core_clk = ~core_clk;
 
+  always_ff @(posedge core_clk) begin
+    clock_running <= clock_enable | reset;
+  end
+
   always_latch begin
     if (!core_clk) begin
-      enable_latch = clock_enable | reset;
+      enable_latch = clock_running;
     end
   end
 
@@ -63,6 +70,7 @@ module tb_fec_decoder;
     .drain_ok         (drain_ok),
     .busy             (busy),
     .clock_enable     (clock_enable),
+    .clock_running    (clock_running),
     .ev_iteration     (ev_iteration)
   );
 
@@ -136,6 +144,9 @@ module tb_fec_decoder;
   int  overlap_accepts = 0;
   int  expected_column = 0;
   int  drain_errors;
+  int  stopped_offer_cycles = 0;
+  int  stopped_offers = 0;
+  int  running_offers = 0;
   logic drain_active = 1'b0;
 
   task automatic fail(input string message);
@@ -146,6 +157,15 @@ module tb_fec_decoder;
   // Outputs are sampled at the falling edge, inputs change just after the rising edge
   always @(negedge core_clk) begin
     cycle++;
+
+    // A cycle without a branch edge at its end takes no job
+    if (job_ready !== 1'b0 && clock_running !== 1'b1) begin
+      fail($sformatf("job_ready %b while the branch clock is stopped", job_ready));
+    end
+    if (job_valid && !clock_running) begin
+      stopped_offer_cycles++;
+    end
+
     if (!reset) begin
       // Job accepted
       if (job_valid && job_ready) begin
@@ -243,6 +263,9 @@ module tb_fec_decoder;
 
   initial begin
     int wait_cycles;
+    int offer_wait;
+    logic offer_stopped;
+    logic offer_in_drain;
     reset = 1'b1;
     job_valid = 1'b0;
     job_slot = '0;
@@ -280,8 +303,31 @@ module tb_fec_decoder;
       job_held_slot = 2'(job_held_of[k]);
       cfg_iter_limit = 3'(job_limit_of[k]);
       @(negedge core_clk);
+      offer_stopped = !clock_running;
+      offer_in_drain = drain_active;
+      offer_wait = 0;
       while (!job_ready) begin
         @(negedge core_clk);
+        offer_wait++;
+      end
+
+      // An offer to an idle decoder is held through one cycle without a branch edge and taken in the next
+      if (offer_stopped) begin
+        stopped_offers++;
+        if (offer_wait != 1) begin
+          fail($sformatf("job %0d offered to a stopped branch clock taken after %0d cycles, expected 1", k,
+                         offer_wait));
+        end
+      end else begin
+        running_offers++;
+      end
+
+      // A running decoder takes an offer made during a drain at once
+      if (!offer_stopped && offer_in_drain && offer_wait != 0) begin
+        fail($sformatf("job %0d offered during a drain taken after %0d cycles, expected 0", k, offer_wait));
+      end
+      if (job_mode_of[k] == 1 && !offer_stopped) begin
+        fail($sformatf("job %0d offered after an idle gap meets a running branch clock", k));
       end
       @(posedge core_clk);
       #0.1;
@@ -301,6 +347,11 @@ module tb_fec_decoder;
     if (overlap_accepts == 0) begin
       fail("no job was accepted during a drain");
     end
+    if (stopped_offers == 0) begin
+      fail("no job was offered to a stopped branch clock");
+    end
+    $display("%0d jobs offered to a stopped branch clock, %0d to a running one, %0d offer cycles without a branch edge",
+             stopped_offers, running_offers, stopped_offer_cycles);
     $display("%0d jobs, %0d accepted during a drain, %0d cycles, %0d errors", job_count, overlap_accepts, cycle,
              errors);
     if (errors != 0) begin
