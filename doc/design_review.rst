@@ -132,3 +132,77 @@ finding below held for the plan, and the fix is now part of the specification.
      - A transmitter with a full window sends control groups with its current acknowledgment field, and the
        receiver forwards their field without storing them.
      - Bench run ``control``; Murphi message model
+
+Review of the registered decoder clock request
+----------------------------------------------
+
+The decoder's branch-clock enable became a register of the decoder's clock request and the core reset, and
+the decoder's ``job_ready`` is ANDed with that register. The review worked the resets through this design
+by reading the clock and reset unit, the decoder, its sequencer and drain, retransmission control and the
+flit buffer, and by simulation. The bench runs ``core_reset``, ``axi_reset``, ``registers``,
+``decode_heavy``, ``failure``, ``slot_race``, ``overload``, ``workload``, ``stall`` and ``control`` pass
+on this RTL, and so does the four-state Icarus run. A probe run, not kept in the repository, forced the
+synchronized core reset to begin in a chosen cycle and compared the decoder's registers across every
+branch edge taken with every request term low. The same probe bench, driving only the pins, made T1.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A flit whose last word moves at the edge of a core reset's start is delivered but not counted, so
+       ``next`` stays behind the port. Case A: ``eg_last`` moves in the last cycle before the
+       synchronized reset, ``flit_delivered`` is 1 in the reset's first cycle, and retransmission control
+       ignores it because ``next`` advances only without the core reset. Case B: ``eg_valid`` is still 1
+       in the reset's first cycle, the receiver takes the last word, and the flit buffer's reset branch
+       clears ``flit_delivered``. After the reset the block NAKs the delivered number and delivers the
+       flit again when it is resent. Case B from the pins alone: with ``eg_ready`` held at 1,
+       ``core_rst_n`` falls in the cycle after word 5 of flit 32 moves. The synchronized reset's first
+       cycle shows ``eg_valid``, ``eg_ready`` and ``eg_last`` at 1 with ``next`` at 32, and about 70
+       cycles later NAK 32 goes out with 33 flits delivered. Case A appeared in the probe run (flit 120).
+       The fault is older than this change.
+     - High
+     - ``next`` counts every ``eg_last`` handshake whatever the core reset does, because ``next`` is link
+       state: ``flit_delivered`` has no reset branch, and its advance in retransmission control is
+       cleared only by the link reset. Holding ``eg_valid`` at 0 at the port during the core reset would
+       have covered case B only, and would have put the reset on an output path.
+     - Bench run ``core_reset``, whose last phase aims four resets at words 4 to 7 of a flit with
+       ``eg_ready`` held high (also alone as ``+test=egress_reset_edge``). Before the fix it stopped
+       with "NAK 292 outside the window at 293"; after it, the run passes with 560 flits and 29 resends.
+
+The cases below hold. Each line says what was worked and which run covers it.
+
+- Core reset alone with the decoder idle, with a job offered but not yet taken, in the cycle in which the
+  job would have been taken, mid-decode, mid-drain and at the result flag: the probe run began the reset
+  in 3, 2, 1, 2, 2 and 2 of these states. In every case the decoder held its reset state in the first
+  cycle after the reset, and no decoder output that the core reads was active while the branch was
+  stopped. The sequencer's own ``job_ready`` carries the reset, so an offer is never taken in a reset
+  cycle. Bench run ``core_reset`` covers the reset in mid-traffic.
+- The extra branch edge after the reset ends and after the request falls: in the 12 resets that the
+  probe run completed, the only register that changed on such an edge was ``drain_column``, from its
+  reset value to the drain's idle column, with ``drain_valid`` at 0. Retransmission control, its CRC
+  and the flit buffer read ``drain_column`` and ``drain_data`` only with ``drain_valid``, so the edge
+  changes nothing in effect. No memory was read or written on such an edge.
+- The first decoder job after the reset waits one cycle for the branch, as the specification states, and
+  the offer is held by retransmission control until it is taken (read in the RTL; bench run
+  ``core_reset``).
+- AXI reset alone and both resets together do not reach the new register except through the core
+  reset: bench run ``axi_reset`` and the four-state Icarus run. At power-on the register is unknown
+  for three cycles and is 1 from the first cycle in which the synchronized core reset is known, and
+  the decoder's control state is known from then on (four-state run with a probe, not kept).
+- The first DSP beat after a core reset is covered by bench run ``core_reset``, and the first AXI read
+  after an AXI reset by bench run ``axi_reset``. The register cannot change what a port does in the
+  first cycle after a reset, since the decoder's first output follows a job, which follows a complete
+  group (read in the RTL).
+
+Not worked: scan shift and capture with the new register was only read in the RTL (the gate passes the
+clock while ``scan_en`` is 1, and in capture its enable is the scan flop's loaded value); neither the
+scan flush check nor any capture simulation was run. The first ``arq_*`` and ``s_axi_*`` access after a
+core reset was not simulated in its first cycle. The probe run stopped at T1 after 12 of its 20 aimed
+resets, so the aimed resets after that point were not worked. The flow's gate cloning with the
+registered enable was not reviewed.

@@ -75,7 +75,8 @@ so that it covers at least two edges of ``axi_clk`` even when both pins are rele
    * - ``core_rst_n`` alone
      - Ingress, decoder, retransmission tables, flit buffer, egress, event counters. Groups in flight are
        lost. A flit cut short on egress is not finished (no ``eg_last``) and is sent again whole after the
-       far end resends it.
+       far end resends it. A flit whose last word is taken before the reset takes effect is delivered,
+       and ``next`` counts it.
      - The link state (``next``, the last forwarded acknowledgment and its valid bit), the AXI-domain
        registers, and ``axi_clk``
    * - ``axi_rst_n`` alone

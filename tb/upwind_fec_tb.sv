@@ -974,6 +974,7 @@ module upwind_fec_tb;
 
   int  sb_next = 0;
   int  sb_word = 0;
+  int  egress_trigger_word = -1;
   int  sb_delivery_cycle [$];
   bit  eg_was_stalled = 1'b0;
   logic [255:0] eg_stalled_data;
@@ -1029,6 +1030,12 @@ module upwind_fec_tb;
       sb_delivery_cycle.push_back(int'(cycle));
     end else begin
       sb_word++;
+    end
+
+    // Core reset aimed at a flit's last words: the pin falls in the next cycle
+    if (egress_trigger_word >= 0 && sb_word == egress_trigger_word) begin
+      next_core_rst_n = 1'b0;
+      egress_trigger_word = -1;
     end
   endtask
 
@@ -1920,6 +1927,34 @@ module upwind_fec_tb;
     check_status_idle();
   endtask
 
+  // Core resets whose first synchronized cycle meets a flit's last word on egress, or follows it.
+  // The pin falls in the cycle after word 4, 5, 6 or 7 of a flit moves, with eg_ready held high,
+  // so the reset begins two or three cycles later around the flit's end. A flit whose last word
+  // moved is delivered and must be counted in next, so that it is neither NAKed nor delivered twice.
+  task automatic egress_reset_edges(input int groups);
+    int trigger [4] = '{5, 6, 4, 7};
+    int first;
+    first = sb_next;
+    eg_mode = 0;
+    start_traffic(groups);
+    wait (sb_next >= first + 20);
+    for (int k = 0; k < 4; k++) begin
+      egress_trigger_word = trigger[k];
+      wait (egress_trigger_word < 0);
+      wait_cycles(10);
+      next_core_rst_n = 1'b1;
+      wait_cycles(500);
+    end
+    wait_link_idle();
+    check_forwarded_naks();
+    check_status_idle();
+  endtask
+
+  task automatic run_egress_reset_edge();
+    axi_write(REG_NAK_PERIOD, 300);
+    egress_reset_edges(300);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] value;
     int release_cycle;
@@ -1965,6 +2000,9 @@ module upwind_fec_tb;
     wait_link_idle();
     check_forwarded_naks();
     check_status_idle();
+
+    // Resets aimed at a flit's last words, on 300 more groups
+    egress_reset_edges(560);
   endtask
 
   // Both pins low again: the link starts over from number 0 with new content
@@ -2360,6 +2398,7 @@ module upwind_fec_tb;
       "stall": run_stall();
       "peer_field": run_peer_field();
       "core_reset": run_core_reset();
+      "egress_reset_edge": run_egress_reset_edge();
       "axi_reset": run_axi_reset();
       "registers": run_registers();
       "control": run_control();

@@ -85,11 +85,11 @@ module fec_arq
     return !tag[15] && (borrow ? tag_high_less == base[14:5] : tag[14:5] == base[14:5]);
   endfunction
 
-  // Window base, kept over a core reset
+  // Window base, kept over a core reset. A flit delivered as a core reset begins still counts.
   always_ff @(posedge clk) begin
     if (link_reset) begin
       next_seq <= '0;
-    end else if (!reset && flit_delivered) begin
+    end else if (flit_delivered) begin
       next_seq <= next_seq + 15'd1;
     end
   end

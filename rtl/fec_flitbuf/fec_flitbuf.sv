@@ -415,12 +415,10 @@ module fec_flitbuf
     end
   end
 
+  // A last word can still move in the first cycle of a core reset, from the egress registers of the
+  // cycle before. It is delivered, so it is counted whatever the reset does.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      flit_delivered <= 1'b0;
-    end else begin
-      flit_delivered <= eg_valid & eg_ready & eg_last;
-    end
+    flit_delivered <= eg_valid & eg_ready & eg_last;
   end
 
   assign ev_flit = flit_delivered;
