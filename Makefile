@@ -151,8 +151,9 @@ upwind_fec_TT.spef
 upwind_fec_FF.spef
 upwind_fec_func.sdc        constraints of the functional mode, without port drivers
 upwind_fec_shift.sdc       constraints of the scan shift mode, without port drivers
-upwind_fec_SS.lib          timing model of the functional mode at SS (core_clk ports)
-upwind_fec_FF.lib          timing model of the functional mode at FF (core_clk ports)
+upwind_fec_SS.lib          timing model of the functional mode at SS (core_clk and s_axi_* ports on core_clk)
+upwind_fec_FF.lib          timing model of the functional mode at FF (core_clk and s_axi_* ports on core_clk)
+axi_core_clk.sdc           two-cycle paths of the s_axi_* ports on core_clk, for chip timing with the models
 upwind_fec_ports.txt       port timing of both models and of the netlist against the port budgets
 asap7_tech_m7.lef          technology LEF of the seven-metal stack
 tech.py                    flow/tech.py, the script that removes M8, M9 and their vias from the kit's
@@ -162,8 +163,8 @@ export HANDOFF_LIST
 
 # Every view is read back before the list is written
 $(VIEWS)/HANDOFF: $(VIEW_FILES) scripts/check_views.sh scripts/check_views.tcl scripts/check_views.py \
-  scripts/check_abstract.py flow/tech.py
-	cp flow/tech.py $(TECH_LEF) $(VIEWS)/
+  scripts/check_abstract.py flow/tech.py constraints/views/axi_core_clk.sdc
+	cp flow/tech.py $(TECH_LEF) constraints/views/axi_core_clk.sdc $(VIEWS)/
 	scripts/check_views.sh $(FLOW_DIR) | tee $(LOGS)/9_views_check.log
 	{ echo "$$HANDOFF_LIST"; echo; cd $(VIEWS) && sha256sum $$(echo "$$HANDOFF_LIST" | awk 'NR > 2 && $$1 ~ /\./ {print $$1}'); } > $@
 views: $(VIEWS)/HANDOFF

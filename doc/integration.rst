@@ -179,7 +179,7 @@ pin, the DSP and scan inputs miss hold at FF by a few picoseconds (figures table
      - Output delay 610 ps on ``core_clk`` (the transmitter is across the die)
    * - ``s_axi_*``
      - South
-     - Input and output delay 1.0 ns on ``axi_clk``
+     - Input and output delay 1.0 ns on ``axi_clk`` (two ``core_clk`` cycles, section Views)
    * - ``axi_phase``
      - South
      - Output delay 560 ps on ``core_clk``
@@ -225,7 +225,7 @@ files' checksums.
      - Constraints of each mode, plain SDC without port drivers
      - OpenROAD, OpenSTA
    * - ``upwind_fec_SS.lib``, ``upwind_fec_FF.lib``
-     - Timing models of the functional mode, one corner each
+     - Timing models of the functional mode, one corner each, every port on ``core_clk``
      - OpenROAD, OpenSTA and Yosys
    * - ``upwind_fec_ports.txt``
      - Port timing of the models and of the netlist against the budgets above
@@ -237,14 +237,81 @@ files' checksums.
 
 The constraints carry no ``set_driving_cell``, because the chip's own drivers replace it. A port budget
 counts from the clock pin of the register nearest the block's mean arrival, named with
-``-reference_pin``. Read in OpenSTA with the netlist and the SS parasitics, the shift-mode SDC starts
-``axi_clk`` at its clock gate with no source latency, about 190 ps earlier than the functional mode does,
-and reports a hold miss of -67.1 ps from ``u_regs.clear_request`` to the D pin of
-``u_regs.u_counters.clear_seen``, a register that takes its scan input in shift (+77.4 ps there). The
-sign-off reads +19.5 ps for hold in shift at SS. The cause in the tool was not found; route run 09. The Liberty models need some care:
+``-reference_pin``. Both SDC files are written in the SS session, so their reference pins are the ones
+nearest the mean at SS, and the sign-off picks its own at each corner.
 
-- They time only the ``core_clk`` ports. Ports on ``axi_clk``, which is generated inside the block, have
-  no arcs, so the AXI port is timed with the netlist, the SPEF and the SDC.
+In shift every clock gate has its SE pin at 1. The kit's gates have an unconditional arc from CLK to GCLK
+and a falling-only arc under the condition ``ENA + !ENA * SE``. OpenSTA disables an unconditional arc
+wherever a conditional arc between the same pins evaluates to 1, which it does with SE at 1, so no rising
+edge of ``core_clk`` passes any gate. ``axi_clk``, generated on its gate with ``-divide_by 1``, then starts
+there without source latency, and the registers behind the other gates are not clocked at all. The shift
+SDC therefore sets the gates' SE pins to don't-care (``set_logic_dc``), which keeps the unconditional arc.
+OpenSTA warns once for each of the 964 gates (STA-1521) that the propagated value 1 differs, and lists
+the gates' own SE checks, whose data is the constant ``scan_en``, as unconstrained endpoints. The
+read-back accepts those and no other unconstrained endpoint in either mode.
+
+Plain OpenSTA, with the netlist, a SPEF and these SDC files and nothing of the project's, reads what the
+sign-off reads once the sign-off's port driver is added
+(``set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]``). The table is from route run 09's
+final database, views rewritten by ``flow/views.tcl`` with the seven-metal extraction rules; the middle
+column reads the sign-off's own parasitics of route run 09, so that it compares the reading alone.
+
+.. list-table:: Worst slack (ps), plain OpenSTA with the budget driver against the sign-off
+   :header-rows: 1
+
+   * - Mode and corner
+     - Views' SPEF, setup and hold
+     - Sign-off's SPEF, setup and hold
+     - Sign-off, setup and hold
+   * - Functional, SS
+     - -21.0, +19.5
+     - +5.5, +19.5
+     - +5.5, +19.5
+   * - Functional, FF
+     - +254.5, +4.5
+     - +257.2, +5.1
+     - +257.0, +5.1
+   * - Shift, SS
+     - +8486.9, +19.5
+     - +8514.1, +19.5
+     - +8514.1, +19.5
+   * - Shift, FF
+     - +8761.1, +4.5
+     - +8761.8, +5.1
+     - +8762.2, +5.1
+
+Without the driver, shift reads +8493.9 and +16.0 ps at SS, +8766.9 and -0.4 ps at FF on the views'
+SPEF. The functional setup of -21.0 ps on the views' SPEF comes from the seven-metal rules, which the
+sign-off of route run 09 did not use.
+
+A chip with its own drivers on the ``dsp_*`` inputs gets their hold as the budget driver gives it when its
+drivers are at least as slow as a ``BUFx2_ASAP7_75t_R``. With that driver and the sign-off's derates,
+plain OpenSTA reads +5.5 ps of hold at the ``dsp_*`` inputs at FF on the views' SPEF and +5.2 ps on the
+sign-off's (the sign-off itself reads +6.0 ps there, with the reference register that it picks at FF).
+Without any driver the same inputs read -0.4 ps, because an ideal edge at the pin is faster than the
+budget assumes.
+
+The Liberty models time every port against ``core_clk``. ``axi_clk`` has no port, so the model is written
+with ``core_clk`` reaching the AXI registers through the divider's gate, and each ``s_axi_*`` arc counts
+from the ``core_clk`` edge that is also a rising edge of ``axi_clk``. The arcs are single-cycle figures. The
+AXI master changes the inputs and samples the outputs only at core edges that end a cycle in which
+``axi_phase`` is 1 (interface document, section Clocks and resets; specification, section Clocks, resets,
+modes and scan), and the testbench's AXI4-Lite master does exactly that, so the chip's STA must give
+these ports two core cycles for setup and check hold at the launching edge, on paths through the pins of
+each block instance (``$block`` below):
+
+.. code-block:: tcl
+
+   set_multicycle_path 2 -setup -through [get_pins $block/s_axi_*]
+   set_multicycle_path 1 -hold -through [get_pins $block/s_axi_*]
+
+The block's own statement of this relation, against its ports, comes with the views as
+``axi_core_clk.sdc``. The port report applies it to the models together with the
+``axi_clk`` budgets, each moved to ``core_clk`` by the clock arrival at its reference register. On route
+run 09's database with the views rewritten, the models read +793.9 ps of setup and +10.3 ps of hold on the
+AXI inputs at SS, and -4.8 ps of hold at FF, where the netlist reads +2.7 ps. The models need some further
+care:
+
 - The tool that writes them leaves the SDC's 5% derates out of the arcs. Under the chip's own derate, the
   models' port slacks on route run 06 differ from the netlist's by 15 to 34 ps at SS and 6 to 17 ps at
   FF, and by 51 and 41 ps on the scan inputs' setup (the port report has both). The reset pins, which

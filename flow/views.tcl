@@ -34,6 +34,39 @@ if {$mode eq "func"} {
 proc set_driving_cell {args} {}
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
+
+# Timing model, before the hand-off constraints
+# axi_clk is generated on the divider's clock gate and has no port, so write_timing_model makes no
+# arcs for the ports that it clocks. The model therefore reads the clocks alone, without axi_clk, and
+# core_clk reaches the AXI registers through the gate. Every s_axi_* arc then counts from the core_clk
+# edge that is also an axi_clk edge; the two-cycle relation is for the chip's STA (integration notes,
+# section Views). Port delays and exceptions change no arc, so they are read only afterwards: OpenSTA
+# can't delete a clock whose port delays have a reference pin.
+if {$mode eq "func" && $corner in {SS FF}} {
+  rename create_generated_clock views_create_generated_clock
+  proc create_generated_clock {args} {}
+  read_sdc [lindex $sdc_files 0]
+  rename create_generated_clock {}
+  rename views_create_generated_clock create_generated_clock
+  # The reset pins' own exception (reset and scan constraints), so that they get no hold arc
+  set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+  stage_elapsed "$corner Liberty model"
+}
+if {$mode eq "func" && $corner ne "SS"} {
+  exit
+}
+
+# In shift every clock gate's SE pin is held at 1. The kit's gates have an unconditional CLK to GCLK
+# arc and a falling-only one under "ENA + !ENA * SE"; OpenSTA disables the unconditional arc wherever
+# a conditional one is true, so no rising edge passes a gate and axi_clk starts at its gate without
+# source latency. The SE pins are left undecided instead, which keeps the unconditional arc; OpenSTA
+# warns once for each pin (STA-1521) that the propagated 1 differs. This comes before the
+# constraints, whose port budgets count from the registers' clock arrival.
+if {$mode eq "shift"} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+}
+
 read_constraints
 
 set sdc $views_dir/${design}_$mode.sdc
@@ -51,15 +84,6 @@ foreach clock {core_clk axi_clk} {
   puts [format "views: %s mean register arrival %.1f ps at %s" $clock [mean_clock_arrival $clock] $corner]
 }
 if {$mode ne "func"} {
-  exit
-}
-
-# Timing model
-if {$corner in {SS FF}} {
-  write_timing_model -library_name ${design}_$corner $views_dir/${design}_$corner.lib
-  stage_elapsed "$corner Liberty model"
-}
-if {$corner ne "SS"} {
   exit
 }
 

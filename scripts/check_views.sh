@@ -91,6 +91,7 @@ step klayout "PASS views: KLayout reads $views/$design.gds" $python scripts/chec
   --tech-lef "$flow_dir/tech/asap7_tech_m7.lef" --lef "$views/$design.lef" --gds "$views/$design.gds"
 
 wait
+step netlist_shift_FF "setup WNS" sdc_clean netlist FF shift
 
 # Models against the same budgets, beside the netlist's figures
 for corner in SS FF; do

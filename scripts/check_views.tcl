@@ -80,7 +80,7 @@ if {$role eq "netlist"} {
   link_design $design
 
   # Parasitics: every driver with a load is annotated
-  set spef_corner [expr {$mode eq "func" ? $corner : "SS"}]
+  set spef_corner $corner
   read_spef $views_dir/${design}_$spef_corner.spef
   set unannotated [report_text report_parasitic_annotation -report_unannotated]
   if {![regexp {Found (\d+) unannotated drivers} $unannotated -> count]} {
@@ -111,18 +111,31 @@ if {$role eq "netlist"} {
   read_sdc $sdc
   puts "views: SDC $mode end"
   set unchecked [report_text check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]
+  # The shift SDC's don't-care on the clock gates' SE pins gives one such warning for each gate
+  if {$mode eq "shift"} {
+    regsub -all -line {^Warning 1521: propagated logic value 1 differs from constraint value of X on pin \S+/SE\.$} \
+      $unchecked {} unchecked
+  }
   if {[string trim $unchecked] ne ""} {
     fail "check_setup on $mode at $corner: [string range $unchecked 0 400]"
   }
 
-  # OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in shift
-  # the registers behind the gates are left untimed here; sign-off times them.
-  set unconstrained [report_text check_setup -unconstrained_endpoints]
+  # In shift the clock gates' SE pins are left undecided (flow/views.tcl), so their checks against a
+  # constant scan_en are listed as unconstrained; any other endpoint fails
+  set unconstrained [report_text check_setup -verbose -unconstrained_endpoints]
   if {[regexp {There are (\d+) unconstrained endpoints} $unconstrained -> count]} {
-    if {$mode eq "func"} {
-      fail "$count unconstrained endpoints in $mode at $corner"
+    set other {}
+    foreach name [lrange [split [string trim $unconstrained] "\n"] 1 end] {
+      set name [string trim $name]
+      if {$mode ne "shift" || ![string match */SE $name] ||
+          ![string match ICG* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+        lappend other $name
+      }
     }
-    puts "views: $mode at $corner leaves $count endpoints behind the scan-enabled clock gates untimed in OpenSTA"
+    if {[llength $other]} {
+      fail "[llength $other] unconstrained endpoints in $mode at $corner, first [lrange $other 0 3]"
+    }
+    puts "views: $mode at $corner leaves the SE pins of $count clock gates unconstrained"
   }
   puts [format "views: %s at %s, netlist and SPEF: setup WNS %.1f ps, hold WNS %.1f ps" \
     $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -180,9 +193,9 @@ link_design ${design}_wrapper
 set applied 0
 foreach line [split [string map [list "\\\n" ""] $sdc_text] "\n"] {
   if {[regexp {^\s*(#|$)} $line] || [regexp {get_pins|get_lib_cells|axi_clk|current_design} $line]} {
-    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{core_clk\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$} \
-           $line -> direction value side flags ports]} {
-      set arrival [dict get $references core_clk $side]
+    if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(core_clk|axi_clk)\}\] -(min|max) (.*)-reference_pin \[get_pins \{[^\}]+\}\] (.*)$} \
+           $line -> direction value clock side flags ports]} {
+      set arrival [dict get $references $clock $side]
       set value [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
       eval [list set_${direction}_delay $value -clock core_clk -$side] $flags $ports
       incr applied
@@ -193,6 +206,14 @@ foreach line [split [string map [list "\\\n" ""] $sdc_text] "\n"] {
   incr applied
 }
 puts "views: model $corner under $applied constraints of ${design}_$mode.sdc"
+
+# The AXI budgets count from an axi_clk register, whose clock arrival is taken as a core_clk arrival
+# above, and the ports get their two core cycles
+set axi_sdc constraints/views/axi_core_clk.sdc
+if {![file readable $axi_sdc]} {
+  fail "no $axi_sdc"
+}
+read_sdc $axi_sdc
 
 # Port report
 set budgets [sdc_budgets $sdc_text]
@@ -219,4 +240,12 @@ foreach model $model_slacks {
   puts $file [format "%-20s %5d %-22s %6s %7s %6s %7s" $group $count $budget {*}$cells]
 }
 close $file
+
+# Every AXI port group has arcs in the model, setup and hold on the inputs, clock to output on the outputs
+foreach model $model_slacks {
+  lassign $model group count model_setup model_hold
+  if {[string match s_axi_* $group] && ($model_setup eq "INF" || $model_hold eq "INF")} {
+    fail "the $corner model has no arcs for $group on core_clk"
+  }
+}
 puts "views: port report of the $corner model written"
