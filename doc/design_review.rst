@@ -201,8 +201,9 @@ The cases below hold. Each line says what was worked and which run covers it.
   group (read in the RTL).
 
 Not worked: scan shift and capture with the new register was only read in the RTL (the gate passes the
-clock while ``scan_en`` is 1, and in capture its enable is the scan flop's loaded value); neither the
-scan flush check nor any capture simulation was run. The first ``arq_*`` and ``s_axi_*`` access after a
+clock while ``scan_en`` is 1, and in capture its enable is the scan flop's loaded value), and no capture
+simulation was run. The scan flush check through every chain of route run 11's routed netlist, where the
+new register sits in a chain, passed afterwards; it covers shift only. The first ``arq_*`` and ``s_axi_*`` access after a
 core reset was not simulated in its first cycle. The probe run stopped at T1 after 12 of its 20 aimed
 resets, so the aimed resets after that point were not worked. The flow's gate cloning with the
 registered enable was not reviewed.

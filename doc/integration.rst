@@ -6,8 +6,10 @@ seven-metal stack: its signals and its power grid use M1 to M7, and nothing lies
 the block as a GDS, a LEF abstract, a netlist, parasitics, constraints and Liberty timing models, all built
 by ``make views`` from the final database.
 
-The block is signed off: release 1.0 comes from route run 09, whose ``make signoff`` ended with SIGNOFF
-PASS (29 checks in both modes at SS, TT and FF) and every own final check passing. The measured figures
+The block is signed off on the seven-metal extraction: release 1.1 comes from route run 11, whose ``make
+signoff`` from an empty build folder ended with SIGNOFF PASS (29 checks in both modes at SS, TT and FF,
+every net extracted with the seven-metal rules of ``flow/tech.py``) and every own final check passing.
+Release 1.0 (route run 09) was timed with the kit's nine-metal rule file and is superseded. The measured figures
 stand in the section Figures of the current run, and the pin places in the table of pins, so that the
 text does not repeat them.
 
@@ -218,8 +220,9 @@ files' checksums.
      - Netlist with every cell and the ``VDD`` and ``VSS`` ports
      - OpenROAD, Yosys
    * - ``upwind_fec_SS.spef``, ``_TT``, ``_FF``
-     - Parasitics at each sign-off corner, extracted with the kit's rules as sign-off extracts them. ASAP7
-       has one set of rules, so the three files differ only in their date line.
+     - Parasitics at each sign-off corner, extracted with the seven-metal rules of ``flow/tech.py`` as the
+       sign-off extracts them. ASAP7 has one set of rules for every corner, so the three files differ only
+       in their date line.
      - OpenROAD, OpenSTA
    * - ``upwind_fec_func.sdc``, ``upwind_fec_shift.sdc``
      - Constraints of each mode, plain SDC without port drivers
@@ -252,43 +255,36 @@ read-back accepts those and no other unconstrained endpoint in either mode.
 
 Plain OpenSTA, with the netlist, a SPEF and these SDC files and nothing of the project's, reads what the
 sign-off reads once the sign-off's port driver is added
-(``set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]``). The table is from route run 09's
-final database, views rewritten by ``flow/views.tcl`` with the seven-metal extraction rules; the middle
-column reads the sign-off's own parasitics of route run 09, so that it compares the reading alone.
+(``set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]``). On route run 11's views, one
+OpenSTA session for each mode and corner:
 
-.. list-table:: Worst slack (ps), plain OpenSTA with the budget driver against the sign-off
+.. list-table:: Worst slack (ps), plain OpenSTA on the views with the budget driver, against the sign-off
    :header-rows: 1
 
    * - Mode and corner
-     - Views' SPEF, setup and hold
-     - Sign-off's SPEF, setup and hold
+     - Plain OpenSTA, setup and hold
      - Sign-off, setup and hold
    * - Functional, SS
-     - -21.0, +19.5
-     - +5.5, +19.5
-     - +5.5, +19.5
+     - +40.2, +27.8
+     - +40.2, +27.8
    * - Functional, FF
-     - +254.5, +4.5
-     - +257.2, +5.1
-     - +257.0, +5.1
+     - +254.2, +2.0
+     - +254.1, +2.0
    * - Shift, SS
-     - +8486.9, +19.5
-     - +8514.1, +19.5
-     - +8514.1, +19.5
+     - +8560.6, +27.8
+     - +8560.6, +27.8
    * - Shift, FF
-     - +8761.1, +4.5
-     - +8761.8, +5.1
-     - +8762.2, +5.1
+     - +8765.5, +2.0
+     - +8765.2, +2.0
 
-Without the driver, shift reads +8493.9 and +16.0 ps at SS, +8766.9 and -0.4 ps at FF on the views'
-SPEF. The functional setup of -21.0 ps on the views' SPEF comes from the seven-metal rules, which the
-sign-off of route run 09 did not use.
+On route run 09's database, whose sign-off used the kit's rule file, the same reading on views rewritten
+with the seven-metal rules gave -21.0 ps of setup at SS against the sign-off's +5.5 ps; on the sign-off's
+own parasitics of that run it agreed within 3 ps.
 
 A chip with its own drivers on the ``dsp_*`` inputs gets their hold as the budget driver gives it when its
 drivers are at least as slow as a ``BUFx2_ASAP7_75t_R``. With that driver and the sign-off's derates,
-plain OpenSTA reads +5.5 ps of hold at the ``dsp_*`` inputs at FF on the views' SPEF and +5.2 ps on the
-sign-off's (the sign-off itself reads +6.0 ps there, with the reference register that it picks at FF).
-Without any driver the same inputs read -0.4 ps, because an ideal edge at the pin is faster than the
+plain OpenSTA reads +9.5 ps of hold at the ``dsp_*`` inputs at FF on route run 11's views. Without any
+driver the same inputs read +1.1 ps (port report), because an ideal edge at the pin is faster than the
 budget assumes.
 
 The Liberty models time every port against ``core_clk``. ``axi_clk`` has no port, so the model is written
@@ -309,7 +305,8 @@ The block's own statement of this relation, against its ports, comes with the vi
 ``axi_core_clk.sdc``. The port report applies it to the models together with the
 ``axi_clk`` budgets, each moved to ``core_clk`` by the clock arrival at its reference register. On route
 run 09's database with the views rewritten, the models read +793.9 ps of setup and +10.3 ps of hold on the
-AXI inputs at SS, and -4.8 ps of hold at FF, where the netlist reads +2.7 ps. The models need some further
+AXI inputs at SS, and -4.8 ps of hold at FF, where the netlist reads +2.7 ps; on route run 11 the
+models read +9.1 ps at SS and -6.4 ps at FF, where the netlist reads +20.1 and +1.7 ps. The models need some further
 care:
 
 - The tool that writes them leaves the SDC's 5% derates out of the arcs. Under the chip's own derate, the
@@ -322,11 +319,11 @@ care:
 Figures of the current run
 --------------------------
 
-Every figure below is from route run 09 (runs table, route run 09 record) unless it names route run 06.
-Figures that rest on the
-macros' abstract, typical-only timing or assumed macro power are estimates.
+Every figure below is from route run 11 (runs table, route run 11 record), the run of release 1.1, unless
+it names another run. Figures that rest on the macros' abstract, typical-only timing or assumed macro
+power are estimates.
 
-.. list-table:: Route run 09
+.. list-table:: Route run 11
    :header-rows: 1
 
    * - Figure
@@ -336,27 +333,28 @@ macros' abstract, typical-only timing or assumed macro power are estimates.
      - 216.864 x 166.86 um (frozen outline)
      - Final database, abstract
    * - Clock insertion at SS, latest register
-     - 333.7 ps for ``core_clk`` (limit 350 ps), 288.7 ps for ``axi_clk`` (limit 420 ps)
+     - 332.1 ps for ``core_clk`` (limit 350 ps), 294.5 ps for ``axi_clk`` (limit 420 ps)
      - Own clock-tree check, extracted, 5% derate
    * - Register skew at SS
-     - 75.6 ps for ``core_clk`` (limit 80 ps), 12.7 ps for ``axi_clk``. The sign-off reads 68.7 ps.
+     - 69.2 ps for ``core_clk`` (limit 80 ps), 10.6 ps for ``axi_clk``. The sign-off reads 62.7 ps.
      - Own clock-tree check, sign-off
    * - Spread of the port registers' clock at SS
-     - 24.5 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
+     - 24.2 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
      - Sign-off
    * - Mean register arrival of ``core_clk``
-     - 255.0 ps at SS, 203.5 ps at TT, 176.4 ps at FF without a port driver. The sign-off, with a
-       ``BUFx2_ASAP7_75t_R`` at the clock pin and the 5% derate, reads 270.5, 213.6 and 183.6 ps.
+     - 261.6 ps at SS without a port driver. The sign-off, with a ``BUFx2_ASAP7_75t_R`` at the clock pin
+       and the 5% derate, reads 277.1, 218.8 and 187.9 ps at SS, TT and FF.
      - Views, sign-off
    * - Clock-tree path arcs of the models
      - Route run 06: 218.9 to 312.5 ps at SS, 153.7 to 216.3 ps at FF
      - Liberty models, without derate
    * - Worst setup slack, functional mode
-     - +5.5 ps at SS, +179.4 ps at TT, +257.0 ps at FF; at SS from the core reset synchronizer to the
-       enable of a cloned decoder clock gate
+     - +40.2 ps at SS, +182.1 ps at TT, +254.1 ps at FF; at SS from ``eg_ready`` (560 ps input budget) to
+       the enable of a cloned flit-buffer clock gate
      - Sign-off
    * - Worst hold slack, functional mode
-     - +19.5 ps at SS, +12.2 ps at TT, +5.1 ps at FF; at FF between two decoder registers
+     - +27.8 ps at SS, +14.4 ps at TT, +2.0 ps at FF; at FF from a check-node register to a decoder
+       macro's write-data pin (an estimate, since the macro's timing is typical only)
      - Sign-off
    * - Worst slack, shift mode
      - Setup above +8.5 ns at every corner, hold as in the functional mode
@@ -365,21 +363,21 @@ macros' abstract, typical-only timing or assumed macro power are estimates.
      - None at any corner
      - Sign-off
    * - Power at the workload (estimate)
-     - 85.9 mW, with 3 mW for each 1R1W macro and 6 mW for the 256 x 256
+     - 86.1 mW, 73.5 mW of it in the macros' Liberty models
      - Sign-off power check
    * - Static drop at SS (estimate)
-     - 1.92% (12.1 mV) on the worst rail with the second grid, against 2.5%
+     - 1.84% (11.6 mV) on the worst rail, against 2.5%
      - Sign-off
    * - Strap share of the tracks over the core
      - 24.3% of M6, 24.9% of M7
      - Own floorplan check
    * - Tracks that cross the block free in the abstract
-     - 935 of 2,607 on M6 (35.9%), 2,202 of 3,389 on M7 (65.0%)
+     - 912 of 2,607 on M6 (35.0%), 2,215 of 3,389 on M7 (65.4%)
      - Abstract check
    * - Worst port slack at SS, setup
-     - ``eg_ready`` +52.9 ps, ``arq_*`` +102.8 ps, ``scan_out`` +183.1 ps, every other group above +240 ps
+     - ``eg_ready`` +55.6 ps, ``arq_*`` +144.4 ps, ``scan_out`` +177.5 ps, every other group above +232 ps
      - Port report, netlist without port drivers
    * - Worst port slack at FF, hold
-     - ``dsp_*`` -0.3 ps, ``scan_in`` +6.4 ps, ``s_axi_*`` +2.5 ps, ``eg_ready`` +35.1 ps, outputs above
-       +49 ps
+     - ``dsp_*`` +1.1 ps, ``s_axi_*`` +1.7 ps, ``scan_in`` +5.0 ps, ``eg_ready`` +29.1 ps, outputs above
+       +50 ps. The models read -6.4 ps on the ``s_axi_*`` inputs.
      - Port report, netlist without port drivers

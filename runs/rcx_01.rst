@@ -229,13 +229,22 @@ the order and count that OpenRCX expects for ``LayerCount 7``, so ``flow/tech.py
 route, ECO and view stages, the clock-tree check and the sign-off corners already extract with
 ``rcx_m7.rules``.
 
+The rules check of ``flow/tech.py``
+-----------------------------------
+
+``strip_rcx`` stops when the kit's file does not have the layout that it expects (a ``LayerCount`` line
+in the header and an ``END DensityModel`` line). Fed the first 2,000 bytes of the kit's file without its
+``LayerCount`` line, it stopped with exit status 1::
+
+   tech.py: unexpected layout of /var/cache/upwind_fec/techfail/bad.rules
+
 Not run or not checked
 ----------------------
 
 - No timing was run on either SPEF. The hold and setup effect of the change is not measured here.
-- The text on extraction in the specification's flow section, and the record of hold gap 01, still say
-  that the kit's rules are the sign-off's and that the seven-metal copy reads 5.3% high. Neither was
-  changed.
+- The record of hold gap 01 still says that the kit's rules are the sign-off's and that the seven-metal
+  copy reads 5.3% high; it records that run and is left as it was. The specification's flow section now
+  states the cause above.
 - What OpenRCX writes for a wire whose lookup falls on an empty kit table was not traced.
 - The tables themselves were not checked against a field solver. The kit's M7 tables assume the kit's
   dielectric above M7, and the kit gives no other.
