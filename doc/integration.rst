@@ -9,7 +9,8 @@ by ``make views`` from the final database.
 The block is signed off on the seven-metal extraction: release 1.1 comes from route run 11, whose ``make
 signoff`` from an empty build folder ended with SIGNOFF PASS (29 checks in both modes at SS, TT and FF,
 every net extracted with the seven-metal rules of ``flow/tech.py``) and every own final check passing.
-Release 1.0 (route run 09) was timed with the kit's nine-metal rule file and is superseded. The measured figures
+Route run 12 repeated the same command on another machine of the same kind and gave the same figures, and
+``signoff run --release`` on its build passed (31 checks, the 8 planted faults each caught). Release 1.0 (route run 09) was timed with the kit's nine-metal rule file and is superseded. The measured figures
 stand in the section Figures of the current run, and the pin places in the table of pins, so that the
 text does not repeat them.
 
@@ -320,8 +321,8 @@ Figures of the current run
 --------------------------
 
 Every figure below is from route run 11 (runs table, route run 11 record), the run of release 1.1, unless
-it names another run. Figures that rest on the macros' abstract, typical-only timing or assumed macro
-power are estimates.
+it names another run. Route run 12 read the same figures from the sign-off and the own checks. Figures
+that rest on the macros' abstract, typical-only timing or assumed macro power are estimates.
 
 .. list-table:: Route run 11
    :header-rows: 1
