@@ -82,3 +82,7 @@ release's time allows:
    .........########.....
 
 The top line of the map is the die's top row of windows, and ``#`` marks a judged window.
+
+This count placed each window file by voting the sides of its layers' extents against the grid, which
+misplaces a sparse window (route run 13's record shows one over a macro read two rows low), so the 273
+may hold misplaced files. Route run 13 counts its own draws with the corrected script.

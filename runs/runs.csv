@@ -27,3 +27,4 @@ route_09,00e3f58,signoff,5.5,0.0,5.1,,0,8872,58254,ECO stage with each wire copi
 route_10,d397063,route,44.7,0.0,-8.3,,0,8818,57596,registered decoder clock request; seven-metal extraction; from an empty build folder; stopped before the ECO stage when the egress reset fault was found
 route_11,99865ff,eco,46.9,0.0,2.0,,0,9052,59069,registered decoder clock request and egress count at reset; seven-metal extraction everywhere; make signoff from an empty build folder; one repair round
 route_12,318d3a6,signoff,46.9,0.0,2.0,,0,9052,59069,route run 11 repeated from an empty build folder on another machine with equal figures; --release SIGNOFF PASS (31 passed; faults 8 of 8)
+route_13,758fbc6,gds,46.9,0.0,2.0,,0,9052,59069,make gds from an empty build folder with the same stage figures as route runs 11 and 12; thirteen DRC draws on its GDS all pass and place 267 distinct windows of 374

@@ -53,7 +53,7 @@ column says otherwise; `runs/runs.csv` lists every run.
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% in control (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 11 |
 | Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 11 |
 | Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass; corners SS, TT, FF each with the seven-metal rules | sign-off, route run 11 |
-| LVS, DRC, routing | pass | pass: 0 DRC violations in the sign-off's draw of 75 of 374 windows (273 distinct windows in twelve draws on route run 12's GDS, all passing), 0 router-checker markers, every database wire in the GDS | sign-off, route run 11 |
+| LVS, DRC, routing | pass | pass: 0 DRC violations in the sign-off's draw of 75 of 374 windows (267 distinct windows placed in thirteen draws on route run 13's GDS, all passing; `runs/drc_13.rst`), 0 router-checker markers, every database wire in the GDS | sign-off, route run 11 |
 | Setup, both modes, SS/TT/FF, extracted | no negative slack | +40.2 ps at SS (func), +182.1 ps at TT, +254.1 ps at FF; +8,560.6 ps at SS (shift) | sign-off, route run 11 |
 | Hold, both modes | no negative slack | +2.0 ps at FF, +14.4 ps at TT, +27.8 ps at SS, the same in both modes | sign-off, route run 11 |
 | Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 11 |
@@ -130,10 +130,13 @@ folder; every result is rebuilt from the committed files.
 
 `signoff/pending` is empty: nothing of the sign-off is open.
 
-- DRC coverage: the deck judges 75 of the die's 374 windows a run, drawn by a seed. On route run 12's GDS the sign-off's draw and eleven more
-  (`--seed`) all passed and judged 273 distinct windows (counted by `scripts/drc_windows.py`,
-  `runs/route_12.rst`). The other 101 windows, along the die's edges and over the macro columns, were not
-  run, since a draw seldom takes them.
+- DRC coverage: the deck judges 75 of the die's 374 windows a run, drawn by a seed. Route run 13 rebuilt
+  the release's GDS (`make gds THREADS=8` from an empty build folder, the same stage figures as route runs
+  11 and 12) and ran thirteen draws on it (`--seed`), all passing; `scripts/drc_windows.py` places 267
+  distinct windows of 374 and fails on four files it cannot place (`runs/drc_13.rst`). The other 107
+  windows, along the die's edges and over the macro columns, were not judged, since a draw seldom takes
+  them. The count of 273 in route run 12's record was made by an earlier way of placing window files
+  that misplaces sparse windows, and is not relied on.
 - Hold at FF is +2.0 ps, at a decoder macro's write-data pin, on the macros' typical-only timing views,
   so the figure is an estimate. The Liberty models read -6.4 ps of hold on the `s_axi_*` inputs at FF,
   where the netlist reads +1.7 ps; the port report prints it and does not fail on it.
