@@ -174,5 +174,5 @@ In the thirteen draws a window in the block's core was drawn up to 9 times, whil
 edges and over the macros were drawn once or not at all (the full table is the ``--counts`` output of the
 command above). In the 113 stopped draws, counted the earlier way, dozens of windows along the right and
 left edges and the bottom row were never drawn. At about 30 minutes a draw at three cores, five side by
-side, reaching every window by seeds alone would take far more draws than a working session holds, so
+side, reaching every window by seeds alone would take far more draws than one release's time allows, so
 this run stopped at 267.
