@@ -76,7 +76,11 @@
       "+test=axi_reset",
       "+test=registers",
       "+test=control",
-      "+test=directed +script=tests/cases/directed_rules.hex"
+      "+test=directed +script=tests/cases/directed_rules.hex",
+      "+test=word_cut",
+      "+test=ack_turn",
+      "+test=window_edge",
+      "+test=decoder_busy"
     ]
   },
   "spec": "doc/specification.rst",

@@ -431,6 +431,7 @@ module upwind_fec_tb;
   int ftx_next = 0;
   int ftx_limit = 0;
   int ftx_hold = 1 << 30;
+  int ftx_window = WINDOW;   // one more lets it run past its window (run window_edge)
   logic [2303:0] ftx_codeword [WINDOW];
   int ftx_copies [WINDOW];
   int ftx_resend [$];
@@ -866,7 +867,7 @@ module upwind_fec_tb;
       end
     end
 
-    if (ftx_next < ftx_limit && ftx_next < ftx_hold && ftx_next - ftx_base < WINDOW) begin
+    if (ftx_next < ftx_limit && ftx_next < ftx_hold && ftx_next - ftx_base < ftx_window) begin
       index = ftx_next;
       slot = index % WINDOW;
       ftx_codeword[slot] = new_codeword(index);
@@ -969,6 +970,35 @@ module upwind_fec_tb;
     end
   endtask
 
+  // DSP cuts and eg_ready rises as the block takes them, numbered as the cycle that planned them (the
+  // numbering of end_cycle_of): for a dsp_start planned in cycle c that cuts a group short,
+  // dsp_cut_beats_at[c] holds that group's beats and dsp_cut_gap_at[c] the cycles from its last beat.
+  int dsp_run_beats = 0;
+  int dsp_last_valid_cycle = -1;
+  int dsp_cut_beats_at [int];
+  int dsp_cut_gap_at [int];
+  int eg_rise_cycle = -1;
+  logic eg_ready_taken = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (dsp_valid === 1'b1 && core_rst_n === 1'b1) begin
+      if (dsp_start === 1'b1) begin
+        if (dsp_run_beats > 0 && dsp_run_beats < COLUMNS) begin
+          dsp_cut_beats_at[int'(cycle) - 1] = dsp_run_beats;
+          dsp_cut_gap_at[int'(cycle) - 1] = int'(cycle) - 1 - dsp_last_valid_cycle;
+        end
+        dsp_run_beats = 1;
+      end else begin
+        dsp_run_beats++;
+      end
+      dsp_last_valid_cycle = int'(cycle) - 1;
+    end
+    if (eg_ready === 1'b1 && eg_ready_taken !== 1'b1) begin
+      eg_rise_cycle = int'(cycle) - 1;
+    end
+    eg_ready_taken = eg_ready;
+  end
+
   // ---------------------------------------------------------------------------
   // Egress scoreboard
 
@@ -982,6 +1012,9 @@ module upwind_fec_tb;
   logic next_eg_ready;
   int  eg_low_until = -1;
   int  eg_flit_budget = 1 << 30;
+  int  eg_hold_flit = -1;
+  int  eg_hold_word = -1;
+  int  eg_hold_until = -1;
 
   task automatic check_egress();
     logic [255:0] expected;
@@ -1048,6 +1081,10 @@ module upwind_fec_tb;
     if (int'(cycle) < eg_low_until || sb_next >= eg_flit_budget) begin
       next_eg_ready = 1'b0;
     end
+    // One word held on egress: ready stays 0 while it stands, up to cycle eg_hold_until
+    if (sb_next == eg_hold_flit && sb_word == eg_hold_word && int'(cycle) < eg_hold_until) begin
+      next_eg_ready = 1'b0;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1065,6 +1102,7 @@ module upwind_fec_tb;
   int  duplicate_ack_marker = 0;
   int  last_nak_seq = -1;
   int  timer_ack_cycle = -1000000;
+  int  peer_valid_cycle = -1;
 
   task automatic check_requests();
     int seq;
@@ -1127,6 +1165,7 @@ module upwind_fec_tb;
         fail("forwarded field has unknown bits");
       end
       seq = int'(arq_peer_seq);
+      peer_valid_cycle = int'(cycle);
       if (trace) begin
         $display("%0d: forward %s %0d", cycle, arq_peer_nak ? "NAK" : "ACK", seq);
       end
@@ -2263,6 +2302,508 @@ module upwind_fec_tb;
     end
   endtask
 
+  // A good group that starts in the cycle after a group cut at a flit-word boundary (DSP stream: a dsp_start
+  // before the 36th beat ends the old group as truncated; Receiving rules 1: a good group inside the window
+  // whose slot is not full is stored). With eg_ready at 1 and the timer off, flit n - 1 delivered, a good
+  // codeword for n is cut right after beat 4, 8, ..., 32 (each completes a flit word) and a good codeword for
+  // n follows with no idle cycle: it must be stored and delivered. A flit that is not stored within 200
+  // cycles of its copy's last beat is recorded, sent again after an idle gap so that the next cut can run,
+  // and reported at the end. The last case cuts n after beat 4 and follows it with n + 32, which names the
+  // same slot but lies outside the window (a duplicate: counted, the ACK sent again), then with n.
+  task automatic run_word_cut();
+    localparam int CASES_CUT = 9;
+    string failures;
+    int failed;
+    int number;
+    int cut_beat;
+    int start;
+    int latency;
+    int worst;
+    int limit;
+    int unsigned acks;
+    logic [31:0] slots;
+    logic [31:0] status;
+    logic [31:0] duplicates;
+    logic [31:0] value;
+    failures = "";
+    failed = 0;
+    worst = 0;
+    valid_mode = 1;
+    axi_write(REG_NAK_PERIOD, 0);
+    ftx_hold = 1;
+    start_traffic(CASES_CUT + 1);
+    wait (sb_next >= 1);
+    for (int k = 0; k < CASES_CUT; k++) begin
+      number = k + 1;
+      cut_beat = k < 8 ? 4 * (k + 1) : 4;
+      wait (sb_next >= number);
+      wait_cycles(40);
+      axi_read(REG_COUNTERS + 4*CNT_DUPLICATES, duplicates);
+      inject(INJECT_TRUNCATED, number, cut_beat + 1);
+      if (k == 8) begin
+        inject(INJECT_COPY, number + WINDOW, 0);
+      end
+      ftx_hold = number + 1;
+      if (k == 8) begin
+        wait_group_sent(number + WINDOW);
+        acks = observed_acks;
+        start = end_cycle_of[number + WINDOW] - (COLUMNS - 1);
+      end
+      wait_group_sent(number);
+      if (k < 8) begin
+        start = end_cycle_of[number] - (COLUMNS - 1);
+      end
+      // The bench made the cut it meant to make
+      if (!dsp_cut_beats_at.exists(start) || dsp_cut_beats_at[start] != cut_beat + 1 || dsp_cut_gap_at[start] != 1) begin
+        fail($sformatf("word_cut: the dsp_start in cycle %0d does not follow a cut after beat %0d at once", start,
+                       cut_beat));
+      end
+      if (k == 8) begin
+        if (observed_acks == acks) begin
+          failures = {failures, $sformatf("; %0d after a cut %0d: no ACK sent again", number + WINDOW, number)};
+          failed++;
+        end
+        axi_read(REG_COUNTERS + 4*CNT_DUPLICATES, value);
+        if (value != duplicates + 1) begin
+          failures = {failures, $sformatf("; %0d after a cut %0d: DUPLICATES rose by %0d", number + WINDOW, number,
+                                          value - duplicates)};
+          failed++;
+        end
+      end
+      limit = end_cycle_of[number] + 200;
+      wait (sb_next > number || int'(cycle) > limit);
+      if (sb_next > number) begin
+        latency = sb_delivery_cycle[number] - end_cycle_of[number];
+        worst = latency > worst ? latency : worst;
+      end else begin
+        axi_read(REG_SLOT_FULL, slots);
+        axi_read(REG_STATUS, status);
+        failures = {failures, $sformatf("; cut after beat %0d: flit %0d not delivered (SLOT_FULL %08h, next %0d)",
+                                        cut_beat, number, slots, status[14:0])};
+        failed++;
+        inject(INJECT_COPY, number, 0);
+        wait (sb_next > number);
+      end
+    end
+    ftx_hold = 1 << 30;
+    $display("word_cut: %0d of %0d cases stored at once, delivery at most %0d cycles after the last beat",
+             CASES_CUT - failed, CASES_CUT, worst);
+    if (failed > 0) begin
+      fail({$sformatf("word_cut: %0d of %0d cases fail", failed, CASES_CUT), failures});
+    end
+    wait_link_idle();
+    check_counters(1'b1);
+    check_status_idle();
+  endtask
+
+  // ACK requests while the NAK timer keeps asking for NAKs (Receiving rules 5, Requests that meet). Runs at
+  // NAK_PERIOD 0 (reference), 1 and 2: one good group for next, then from the last word of its flit on egress
+  // for 400 cycles every ACK carries next, the first comes within ACK_BOUND cycles, and at 1 and 2 no
+  // ACK_BOUND cycles pass without one. A run at NAK_PERIOD 3 with next and the two numbers above it lost
+  // (+gap_period=P and +gaps=M change it) and the number above them stored: for 400 cycles every ACK carries
+  // next and none is more than ACK_BOUND cycles from the last. The timer asks for the ACK again at every
+  // expiry, so an ACK is due at all times; between two ACKs there is the spacing of 16 cycles, the NAKs that
+  // go first (at most three here, one at a time) and the cycles from a delivery to arq_req_*, 3 with the
+  // timer off. ACK_BOUND = 40 is 16 + 3 + 3 with about twice that as margin. The bench's monitor fails ACKs
+  // fewer than 16 cycles apart.
+  localparam int ACK_BOUND = 40;
+  localparam int ACK_WATCH = 400;
+
+  task automatic watch_acks(input int from, input int expect_seq, output int acks, output int naks,
+                            output int first_ack, output int longest_gap, output string wrong);
+    int unsigned seen_acks;
+    int unsigned seen_naks;
+    int last;
+    seen_acks = observed_acks;
+    seen_naks = observed_naks;
+    last = from;
+    acks = 0;
+    first_ack = -1;
+    longest_gap = 0;
+    wrong = "";
+    while (int'(cycle) < from + ACK_WATCH) begin
+      wait_cycles(1);
+      // At most one request a cycle, so each ACK is seen here
+      if (observed_acks != seen_acks) begin
+        seen_acks = observed_acks;
+        if (req_last_ack != expect_seq && wrong == "") begin
+          wrong = $sformatf(", ACK %0d in cycle %0d where next is %0d", req_last_ack, req_last_ack_cycle, expect_seq);
+        end
+        if (first_ack < 0) begin
+          first_ack = req_last_ack_cycle;
+        end
+        longest_gap = req_last_ack_cycle - last > longest_gap ? req_last_ack_cycle - last : longest_gap;
+        last = req_last_ack_cycle;
+        acks++;
+      end
+    end
+    longest_gap = int'(cycle) - last > longest_gap ? int'(cycle) - last : longest_gap;
+    naks = int'(observed_naks - seen_naks);
+  endtask
+
+  task automatic run_ack_turn();
+    int periods [4] = '{0, 1, 2, 3};
+    int period;
+    int number;
+    int from;
+    int acks;
+    int naks;
+    int first_ack;
+    int longest_gap;
+    string wrong;
+    string failures;
+    int failed;
+    int gaps = 3;
+    failures = "";
+    failed = 0;
+    void'($value$plusargs("gap_period=%d", periods[3]));
+    void'($value$plusargs("gaps=%d", gaps));
+    ftx_hold = 0;
+    start_traffic(16);
+    for (int k = 0; k < 4; k++) begin
+      period = periods[k];
+      number = sb_next;
+      axi_write(REG_NAK_PERIOD, period);
+      if (k < 3) begin
+        // One good group for next, delivered while the timer runs
+        wait_cycles(100);
+        ftx_hold = number + 1;
+        wait (sb_next > number);
+        from = sb_delivery_cycle[number];
+        watch_acks(from, number + 1, acks, naks, first_ack, longest_gap, wrong);
+        $display("ack_turn: NAK_PERIOD %0d, flit %0d delivered: %0d ACKs, %0d NAKs in %0d cycles, first ACK %0d cycles after, longest gap %0d",
+                 period, number, acks, naks, ACK_WATCH, first_ack < 0 ? -1 : first_ack - from, longest_gap);
+        if (first_ack < 0 || first_ack - from > ACK_BOUND || wrong != "") begin
+          failures = {failures, $sformatf("; NAK_PERIOD %0d: ACK of %0d %s%s", period, number + 1,
+                                          first_ack < 0 ? "never sent" : $sformatf("%0d cycles after the flit", first_ack - from),
+                                          wrong)};
+          failed++;
+        end else if (period > 0 && longest_gap > ACK_BOUND) begin
+          failures = {failures, $sformatf("; NAK_PERIOD %0d: %0d cycles without an ACK (%0d ACKs, %0d NAKs in %0d cycles)",
+                                          period, longest_gap, acks, naks, ACK_WATCH)};
+          failed++;
+        end
+      end else begin
+        // Groups n to n + gaps - 1 lost, the next one stored above them: gap NAKs at every expiry and the
+        // timer's ACK of n. The far end hears no request for 1,000 cycles, so the gaps stay through the watch.
+        rtt_cycles = 1000;
+        for (int j = 0; j < gaps; j++) begin
+          noise_override[16 * (number + j)] = KIND_LOST;
+        end
+        ftx_hold = number + gaps + 1;
+        wait_group_sent(number + gaps);
+        wait_cycles(40);
+        from = int'(cycle);
+        watch_acks(from, number, acks, naks, first_ack, longest_gap, wrong);
+        $display("ack_turn: NAK_PERIOD %0d, %0d to %0d missing below %0d: %0d ACKs, %0d NAKs in %0d cycles, longest gap %0d",
+                 period, number, number + gaps - 1, number + gaps, acks, naks, ACK_WATCH, longest_gap);
+        if (longest_gap > ACK_BOUND || wrong != "") begin
+          failures = {failures, $sformatf("; NAK_PERIOD %0d with gaps: %0d cycles without an ACK (%0d ACKs, %0d NAKs in %0d cycles)%s",
+                                          period, longest_gap, acks, naks, ACK_WATCH, wrong)};
+          failed++;
+        end
+        if (naks == 0) begin
+          fail("ack_turn: no NAK of the gaps, the watch did not run as meant");
+        end
+        rtt_cycles = 40;
+        for (int j = 0; j < gaps; j++) begin
+          inject(INJECT_COPY, number + j, 0);
+        end
+      end
+      // The timer's NAKs name numbers that the far end has not sent or that are now delivered
+      axi_write(REG_NAK_PERIOD, 0);
+      wait_cycles(100);
+      l_nak.delete();
+    end
+    if (failed > 0) begin
+      fail({$sformatf("ack_turn: %0d of 4 runs fail", failed), failures});
+    end
+    ftx_hold = 1 << 30;
+    wait_link_idle();
+    check_counters(1'b1);
+    check_status_idle();
+  endtask
+
+  // A good group that enters the window during its arrival (Receiving rules 1). Groups 0 to 31 are stored,
+  // words 0 to 6 of flit 0 have gone and word 7 stands with eg_ready 0. Group 32 starts in cycle c0 (a far
+  // transmitter running one past its window), its 36 beats back to back, and eg_ready rises in c0 + 10, so
+  // next becomes 1 while it arrives. Group 32 must be either stored and delivered, or a duplicate (counted,
+  // the ACK sent again); not neither, not both. A duplicate is sent again afterwards, and must be stored.
+  task automatic run_window_edge();
+    logic [31:0] duplicates;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] slots;
+    int start;
+    int unsigned acks;
+    bit stored;
+    bit duplicate;
+    valid_mode = 1;
+    axi_write(REG_NAK_PERIOD, 0);
+    eg_hold_flit = 0;
+    eg_hold_word = 7;
+    eg_hold_until = 1 << 30;
+    ftx_hold = WINDOW;
+    start_traffic(WINDOW + 1);
+    wait_group_sent(WINDOW - 1);
+    wait_cycles(100);
+    axi_expect(REG_SLOT_FULL, 32'hFFFFFFFF, "window_edge: groups 0 to 31 stored");
+    if (sb_next != 0 || sb_word != 7 || eg_valid !== 1'b1 || eg_last !== 1'b1) begin
+      fail("window_edge: word 7 of flit 0 does not stand on egress");
+    end
+    axi_read(REG_COUNTERS + 4*CNT_DUPLICATES, duplicates);
+    start = int'(cycle) + 60;
+    force_start_cycle = start;
+    eg_hold_until = start + 10;
+    ftx_window = WINDOW + 1;
+    ftx_hold = WINDOW + 1;
+    wait_group_sent(WINDOW);
+    acks = observed_acks;
+    ftx_window = WINDOW;
+    if (end_cycle_of[WINDOW] != start + COLUMNS - 1 || eg_rise_cycle != start + 10) begin
+      fail($sformatf("window_edge: group 32 from cycle %0d to %0d and eg_ready up in %0d, not %0d, %0d and %0d",
+                     dsp_last_valid_cycle - (COLUMNS - 1), end_cycle_of[WINDOW], eg_rise_cycle, start,
+                     start + COLUMNS - 1, start + 10));
+    end
+    wait (sb_next >= WINDOW);
+    wait_cycles(200);
+    axi_read(REG_COUNTERS + 4*CNT_DUPLICATES, value);
+    axi_read(REG_SLOT_FULL, slots);
+    axi_read(REG_STATUS, status);
+    stored = sb_next > WINDOW;
+    duplicate = value != duplicates;
+    $display("window_edge: group 32 in cycles %0d to %0d, eg_ready up in %0d, flit 0 out in %0d: %s, DUPLICATES +%0d, %0d ACKs after it, SLOT_FULL %08h, next %0d",
+             start, end_cycle_of[WINDOW], eg_rise_cycle, sb_delivery_cycle[0],
+             stored ? "stored and delivered" : "not delivered", value - duplicates, observed_acks - acks, slots,
+             status[14:0]);
+    if (!stored && !duplicate) begin
+      fail($sformatf("window_edge: group 32 neither stored nor a duplicate (SLOT_FULL %08h, DUPLICATES +0, next %0d)",
+                     slots, status[14:0]));
+    end
+    if (stored && duplicate) begin
+      fail($sformatf("window_edge: group 32 delivered and also counted as a duplicate (+%0d)", value - duplicates));
+    end
+    if (duplicate && value != duplicates + 1) begin
+      fail($sformatf("window_edge: DUPLICATES rose by %0d for one group", value - duplicates));
+    end
+    if (duplicate && observed_acks == acks) begin
+      fail("window_edge: group 32 counted as a duplicate but no ACK followed it");
+    end
+    if (duplicate) begin
+      inject(INJECT_COPY, WINDOW, 0);
+      wait (sb_next > WINDOW);
+    end
+    wait_link_idle();
+    check_counters(1'b1);
+    check_status_idle();
+  endtask
+
+  // STATUS[16] decoder busy (Registers). ITER_LIMIT 0, timer off: group 0 with errors that one iteration
+  // does not correct (model stream group 0, four layers), right behind it group 1 with errors that one layer
+  // corrects (model case noisy_layer1). Later a single decode: a copy of group 1 again, a duplicate. STATUS is
+  // read back to back over AXI; each read samples one axi_clk edge, and the reads come every few core
+  // cycles, so the run is repeated from power-on with the groups started 0, 1, ... cycles later against the
+  // reads, until every core cycle after the last beat is sampled in some run. Busy must read 1 at every
+  // sampled cycle from its first 1 (at most BUSY_RISE cycles after the last beat) to its last 1 (no earlier
+  // than BUSY_TAIL cycles before the result at the ports: the forwarded field of group 1, the ACK of the
+  // duplicate), with no cycle left unsampled in between.
+  localparam int BUSY_RISE = 16;
+  localparam int BUSY_TAIL = 12;
+  localparam int BUSY_SPAN = 500;
+
+  int busy_read_cycle [$];
+  int busy_read_value [$];
+  bit busy_reading = 1'b0;
+  int busy_at [2][int];
+  bit busy_phase [2][16];
+  string busy_failures = "";
+  int busy_period = 16;
+
+  task automatic read_status_loop();
+    logic [31:0] value;
+    while (busy_reading) begin
+      axi_read(REG_STATUS, value);
+      busy_read_cycle.push_back(axi_accept_cycle);
+      busy_read_value.push_back(int'(value[16]));
+    end
+  endtask
+
+  // Reads from the reference cycle on, as offsets, into busy_at[which]
+  task automatic keep_busy_reads(input int which, input int reference, input int pass);
+    int offset;
+    if (trace) begin
+      foreach (busy_read_cycle[i]) begin
+        $display("busy pass %0d which %0d offset %0d value %0d", pass, which, busy_read_cycle[i] - reference, busy_read_value[i]);
+      end
+    end
+    foreach (busy_read_cycle[i]) begin
+      offset = busy_read_cycle[i] - reference;
+      if (offset >= -20 && offset < BUSY_SPAN) begin
+        if (busy_at[which].exists(offset) && busy_at[which][offset] != busy_read_value[i]) begin
+          busy_failures = {busy_failures, $sformatf("; %s: busy differs between runs %0d cycles after the last beat",
+                                                    which == 0 ? "two decodes" : "one decode", offset)};
+        end
+        busy_at[which][offset] = busy_read_value[i];
+      end
+      busy_phase[which][(offset + 1600) % busy_period] = 1'b1;
+    end
+    busy_read_cycle.delete();
+    busy_read_value.delete();
+  endtask
+
+  task automatic judge_busy(input int which, input int result_offset, output int rise, output int fall);
+    string name;
+    string dips;
+    int gaps;
+    name = which == 0 ? "two decodes" : "one decode";
+    rise = -1000;
+    fall = -1000;
+    dips = "";
+    gaps = 0;
+    for (int offset = -20; offset < BUSY_SPAN; offset++) begin
+      if (busy_at[which].exists(offset) && busy_at[which][offset] == 1) begin
+        rise = rise == -1000 ? offset : rise;
+        fall = offset;
+      end
+    end
+    if (rise == -1000) begin
+      busy_failures = {busy_failures, $sformatf("; %s: busy never read 1", name)};
+      return;
+    end
+    for (int offset = rise; offset <= fall; offset++) begin
+      if (!busy_at[which].exists(offset)) begin
+        gaps++;
+      end else if (busy_at[which][offset] == 0) begin
+        dips = {dips, $sformatf(" %0d", offset)};
+      end
+    end
+    if (dips != "") begin
+      busy_failures = {busy_failures, $sformatf("; %s: busy reads 0 at%s cycles after the last beat, 1 from %0d to %0d",
+                                                name, dips, rise, fall)};
+    end
+    if (gaps > 0) begin
+      busy_failures = {busy_failures, $sformatf("; %s: %0d cycles from %0d to %0d never sampled", name, gaps, rise, fall)};
+    end
+    if (rise > BUSY_RISE) begin
+      busy_failures = {busy_failures, $sformatf("; %s: busy first reads 1 %0d cycles after the last beat", name, rise)};
+    end
+    if (fall < result_offset - BUSY_TAIL) begin
+      busy_failures = {busy_failures, $sformatf("; %s: busy last reads 1 at %0d, the result comes at %0d", name, fall,
+                                                result_offset)};
+    end
+  endtask
+
+  task automatic run_decoder_busy();
+    int passes;
+    int period;
+    bit covered;
+    int end_pair;
+    int end_single;
+    int result [2];
+    int rise [2];
+    int fall [2];
+    int unsigned acks;
+    int unsigned done;
+    valid_mode = 1;
+    noise_override[0] = KIND_STREAM;
+    noise_override[16] = KIND_CASE | (CASE_LAYER1 << 8);
+    passes = 0;
+    covered = 1'b0;
+    result = '{-1000, -1000};
+    for (int pass = 0; !covered; pass++) begin
+      passes++;
+      ftx_hold = 0;
+      if (pass == 0) begin
+        start_traffic(2);
+      end else begin
+        restart_link(2);
+      end
+      // No local groups: the forwarded field of group 1 is then the first since power-on, and marks its result
+      l_limit = 0;
+      end_cycle_of.delete();
+      axi_write(REG_CTRL, 0);
+      axi_write(REG_NAK_PERIOD, 0);
+      busy_reading = 1'b1;
+      fork
+        read_status_loop();
+      join_none
+
+      // Groups 0 and 1 start `pass` cycles after a read is accepted
+      done = axi_done;
+      wait (axi_done > done);
+      wait_cycles(pass);
+      ftx_hold = 2;
+      wait_group_sent(1);
+      end_pair = end_cycle_of[0];
+      wait (peer_valid_cycle > end_pair);
+      result[0] = peer_valid_cycle - end_pair > result[0] ? peer_valid_cycle - end_pair : result[0];
+      if (trace) begin
+        $display("decoder_busy: run %0d, group 1 forwarded %0d cycles after the last beat", pass, peer_valid_cycle - end_pair);
+      end
+      wait (int'(cycle) > end_pair + BUSY_SPAN);
+      busy_reading = 1'b0;
+      wait (axi_state == AXI_IDLE && axi_queue_write.size() == 0);
+      wait_cycles(4);
+      if (pass == 0) begin
+        // The reads' period in core cycles sets the number of runs
+        period = busy_read_cycle[busy_read_cycle.size() - 1] - busy_read_cycle[busy_read_cycle.size() - 2];
+        if (period < 2 || period > 16) begin
+          fail($sformatf("decoder_busy: STATUS reads %0d cycles apart", period));
+        end
+        busy_period = period;
+      end
+      keep_busy_reads(0, end_pair, pass);
+
+      // Group 0 failed and is NAKed; a copy brings the link back
+      inject(INJECT_COPY, 0, 0);
+      wait_link_idle();
+
+      // One decode: a copy of group 1 with its errors, a duplicate
+      busy_reading = 1'b1;
+      fork
+        read_status_loop();
+      join_none
+      done = axi_done;
+      wait (axi_done > done);
+      wait_cycles(pass);
+      acks = observed_acks;
+      inject(INJECT_CASE, 0, CASE_LAYER1);
+      wait (inject_kind.size() == 0);
+      wait (group_beat >= group_length);
+      end_single = group_end_cycle;
+      wait (observed_acks > acks);
+      result[1] = req_last_ack_cycle - end_single > result[1] ? req_last_ack_cycle - end_single : result[1];
+      if (trace) begin
+        $display("decoder_busy: run %0d, duplicate ACK %0d cycles after the last beat", pass, req_last_ack_cycle - end_single);
+      end
+      wait (int'(cycle) > end_single + BUSY_SPAN);
+      busy_reading = 1'b0;
+      wait (axi_state == AXI_IDLE && axi_queue_write.size() == 0);
+      wait_cycles(4);
+      keep_busy_reads(1, end_single, pass);
+      wait_link_idle();
+      check_counters(1'b1);
+
+      // Runs go on until each scenario has had a read at every phase of the read period
+      covered = 1'b1;
+      for (int k = 0; k < period; k++) begin
+        covered &= busy_phase[0][k] && busy_phase[1][k];
+      end
+      if (!covered && pass >= 3 * period) begin
+        fail($sformatf("decoder_busy: %0d runs did not sample every phase of the %0d-cycle read period", passes,
+                       period));
+      end
+    end
+    judge_busy(0, result[0], rise[0], fall[0]);
+    judge_busy(1, result[1], rise[1], fall[1]);
+    $display("decoder_busy: %0d runs, reads every %0d cycles; two decodes: busy %0d to %0d after the last beat, group 1 forwarded at %0d; one decode: busy %0d to %0d, ACK at %0d",
+             passes, period, rise[0], fall[0], result[0], rise[1], fall[1], result[1]);
+    if (busy_failures != "") begin
+      fail({"decoder_busy", busy_failures});
+    end
+    check_status_idle();
+  endtask
+
   // Scenario from a case file, one step a line: action [63:56], a [55:40], b [39:24], c [23:0]
   localparam int STEP_END = 0;
   localparam int STEP_TRAFFIC = 1;
@@ -2404,6 +2945,10 @@ module upwind_fec_tb;
       "control": run_control();
       "directed": run_directed();
       "wrap": run_wrap();
+      "word_cut": run_word_cut();
+      "ack_turn": run_ack_turn();
+      "window_edge": run_window_edge();
+      "decoder_busy": run_decoder_busy();
       default: fail({"unknown test ", test_name});
     endcase
     $display("run %s: %0d cycles, %0d flits, %0d resends, %0d control groups", test_name, cycle, sb_next,
