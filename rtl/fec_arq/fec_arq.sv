@@ -554,15 +554,48 @@ module fec_arq
     settle_dropped <= needs_decode && !keep;
   end
 
+  // A good group is judged against the window of the cycle in which the flit buffer decides its slot claim:
+  // the cycle after the header is taken for a group from ingress, the cycle after the drain's header column
+  // for a decoded group. A group outside that window is a duplicate even when next has moved since, and one
+  // inside it is a duplicate when its number is stored by then or has been delivered meanwhile.
+  logic header_check;
+  logic header_in_window;
+  logic drain_check;
+  logic drain_in_window;
+  logic verdict_in_window;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      header_check <= 1'b0;
+      drain_check  <= 1'b0;
+    end else begin
+      header_check <= ing_start;
+      drain_check  <= drain_valid && drain_column == 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_check) begin
+      header_in_window <= in_window(header[15:0], next_seq);
+    end
+    if (drain_check) begin
+      drain_in_window <= in_window(drain_header[15:0], next_seq);
+    end
+    if (drain_valid && drain_column == 6'd32) begin
+      verdict_in_window <= drain_in_window;
+    end
+  end
+
   assign settle_duplicate = settle_valid && settle_clean && !header[15]
-                            && (!in_window(header[15:0], next_seq) || slot_full[header[4:0]]);
+                            && (!header_in_window || !in_window(header[15:0], next_seq) || slot_full[header[4:0]]);
 
   // Verdict results
   logic verdict_duplicate;
   logic verdict_fail_nak;
 
   assign verdict_duplicate = verdict_now && verdict_good && !verdict_header[15]
-                             && (!in_window(verdict_header[15:0], next_seq) || slot_full[verdict_header[4:0]]);
+                             && (!verdict_in_window || !in_window(verdict_header[15:0], next_seq)
+                                 || slot_full[verdict_header[4:0]]);
   assign verdict_fail_nak  = verdict_now && !verdict_good && !verdict_keep_combine;
 
   // A failed ingress group and a failed decode may end in one cycle. The decode's

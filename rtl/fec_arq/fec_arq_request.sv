@@ -185,7 +185,10 @@ module fec_arq_request (
   assign request_set = fail_set | gap_set | timer_mark;
   assign leaving     = {32{advance}} & next_mark;
 
-  assign pending_pick = lowest_set(nak_pending);
+  // While a due ACK has its turn, no NAK is picked, so that the ACK finds a free cycle
+  logic ack_turn;
+
+  assign pending_pick = ack_turn ? 6'd0 : lowest_set(nak_pending);
 
   always_comb begin
     pick_clear = '0;
@@ -225,15 +228,18 @@ module fec_arq_request (
   logic [3:0] ack_wait;
   logic       ack_now;
 
-  // A NAK that is due goes first, the timer's own NAK included
+  // A NAK that is due goes first, the timer's own NAK included. An ACK that is ready and waits behind a NAK
+  // takes its turn: picking stops until it has gone, so NAKs that keep coming cannot hold it back.
   assign ack_now = ack_due && ack_wait == 4'd0 && !pick_valid && !pending_pick[5];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ack_due  <= 1'b0;
       ack_wait <= 4'd0;
+      ack_turn <= 1'b0;
     end else begin
       ack_due <= (ack_due && !ack_now) || advance || duplicate || timer_expired;
+      ack_turn <= ack_due && ack_wait == 4'd0 && !ack_now;
       if (ack_now) begin
         ack_wait <= 4'd15;
       end else if (ack_wait != 4'd0) begin

@@ -353,7 +353,10 @@ module fec_decoder
   assign drain_data = sign_rotator_out;
 
   // Status and clock request
-  assign busy = group_active | drain_busy;
+  // Busy from the cycle after a job is taken to the end of its drain. The sequencer's active falls at the
+  // edge that stops a decode and the drain runs from the cycle after drain_start, so drain_start fills the
+  // cycle between them.
+  assign busy = group_active | drain_start | drain_busy;
   assign clock_enable = job_valid | group_active | drain_busy | result_valid | first_layer_done | ev_iteration;
 
   assert property (@(posedge clk) disable iff (reset) !(vn_read_step && drain_read_enable))

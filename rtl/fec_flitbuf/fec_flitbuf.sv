@@ -149,33 +149,31 @@ module fec_flitbuf
     end
   end
 
-  // Ingress end command, held back while a word of its group arrives or waits
+  // Ingress end commands. A store waits while a word of its group arrives or waits, so that the slot is
+  // full only once every word is written. A command that stores nothing acts at once: its group's words
+  // are dropped, and the slot is free for a claim in the same cycle.
   logic end_pending;
-  logic pending_store;
   logic pending_id;
-  logic command_valid;
-  logic command_store;
-  logic command_id;
-  logic end_apply;
+  logic pending_apply;
+  logic new_apply;
 
-  assign command_valid = end_pending | ing_end_command;
-  assign command_store = end_pending ? pending_store : ing_end_store;
-  assign command_id = end_pending ? pending_id : ing_end_group_id;
-  assign end_apply = command_valid & ~((ing_word_valid | hold_valid) & (ing_word_group_id == command_id));
+  function automatic logic words_of(input logic id);
+    return (ing_word_valid | hold_valid) & (ing_word_group_id == id);
+  endfunction
+
+  assign pending_apply = end_pending & ~words_of(pending_id);
+  assign new_apply = ing_end_command & (~ing_end_store | (~end_pending & ~words_of(ing_end_group_id)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       end_pending <= 1'b0;
-    end else if (end_pending) begin
-      end_pending <= ~end_apply | ing_end_command;
     end else begin
-      end_pending <= ing_end_command & ~end_apply;
+      end_pending <= (end_pending & ~pending_apply) | (ing_end_command & ~new_apply);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ing_end_command & ~(end_pending & ~end_apply)) begin
-      pending_store <= ing_end_store;
+    if (ing_end_command & ~new_apply & ~(end_pending & ~pending_apply)) begin
       pending_id <= ing_end_group_id;
     end
   end
@@ -219,8 +217,12 @@ module fec_flitbuf
         state_next[s] = ended(dec_end_store);
       end
 
-      if (end_apply & (state_next[s] == INGRESS) & (owner[s] == command_id)) begin
-        state_next[s] = ended(command_store);
+      if (pending_apply & (state_next[s] == INGRESS) & (owner[s] == pending_id)) begin
+        state_next[s] = FULL;
+      end
+
+      if (new_apply & (state_next[s] == INGRESS) & (owner[s] == ing_end_group_id)) begin
+        state_next[s] = ended(ing_end_store);
       end
 
       if (drain_claim & (drain_in_data[4:0] == 5'(s)) & ((state_next[s] == FREE) | (state_next[s] == INGRESS))) begin
@@ -231,8 +233,11 @@ module fec_flitbuf
       if (ingress_claim & (claim_seq[4:0] == 5'(s)) & (state_next[s] == FREE)) begin
         state_next[s] = INGRESS;
         owner_next[s] = claim_id;
-        if (end_apply & (command_id == claim_id)) begin
-          state_next[s] = ended(command_store);
+        if (pending_apply & (pending_id == claim_id)) begin
+          state_next[s] = FULL;
+        end
+        if (new_apply & (ing_end_group_id == claim_id)) begin
+          state_next[s] = ended(ing_end_store);
         end
       end
 
@@ -428,8 +433,8 @@ module fec_flitbuf
     if (~reset) begin
       assert (!(ing_word_valid & (hold_valid | (ram_write & ~ram_from_drain))))
         else $error("fec_flitbuf: ingress word arrived while the previous one was still being written");
-      assert (!(ing_end_command & end_pending & ~end_apply))
-        else $error("fec_flitbuf: ingress end command arrived while another one was waiting");
+      assert (!(ing_end_command & ~new_apply & end_pending & ~pending_apply))
+        else $error("fec_flitbuf: ingress store command arrived while another one was waiting");
       assert (!(drain_first & drain_granted))
         else $error("fec_flitbuf: drain started before the previous drain's end command");
     end
