@@ -244,7 +244,10 @@ and the window is ``[next, next + 32)``.
 
 1. A good group inside the window whose slot is not full is stored. A good group outside the window, or one
    whose number is already stored, is a duplicate: it is dropped and the ACK is sent again. A control group
-   is never stored, never a duplicate, and never acknowledged by number.
+   is never stored, never a duplicate, and never acknowledged by number. A group from the DSP is judged
+   against the window of the fourth cycle after its first beat, which a flit whose last word moves by the
+   second cycle after that beat has already moved; a decoded group against the window of the cycle after
+   its drain starts.
 2. A group whose syndrome is not zero is decoded. A group that fails (no convergence within the iteration
    limit, or a bad CRC) is NAKed by its raw header number when that number lies in the window, is not stored
    and is not the number of another group kept for decoding; otherwise the lowest number in the window that
@@ -344,7 +347,9 @@ the values held at that edge. Every later one waits for the reset to end.
      - ``STATUS``
      - RO
      - 0
-     - [14:0] ``next``, [16] decoder busy, [17] a failed group is held, [18] a forwarded ACK is valid
+     - [14:0] ``next``, [16] decoder busy, [17] a failed group is held, [18] a forwarded ACK is valid.
+       Busy is 1 from the cycle after the decoder takes a job to the last cycle of its drain, with no gap
+       when the next job is taken as a decode ends; a job that waits in the decode queue does not set it
    * - 0x104
      - ``SLOT_FULL``
      - RO

@@ -214,7 +214,8 @@ every decision at most two slots are kept.
 
 A flit slot is free, written by ingress, written by the decoder, or full. Ingress claims the slot that its
 raw header names only if that slot is free and the number lies in the window. At the group's last beat the
-claim becomes full (a good new group) or is freed. The drain claims its slot as soon as its decoded header
+claim becomes full (a good new group) once its last word is written, or is freed at once, so that the next
+group can claim the slot in the same cycle. The drain claims its slot as soon as its decoded header
 gives the number, and takes over a slot that ingress is writing, since that group can only be a copy or a
 corrupted header. Ingress never claims a slot that the decoder holds, and the drain drops its result if the
 slot is full. A drain whose CRC then fails frees the slot. Writes of a claim that has been taken over are
