@@ -91,6 +91,8 @@ Resets
 Both reset pins are asynchronous at the pin and synchronized on ``core_clk`` inside the block, so
 ``core_clk`` must run while either one is low. Each must be held low for at least 8 core cycles. Either
 pin may be released first, since the block stretches its AXI reset over at least two ``axi_clk`` edges.
+A reset of one domain alone must not overlap a reset of the other, because any overlap, even of one core
+cycle, clears the link state as a power-on does.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -150,7 +152,7 @@ transmitter, and it must do the following for the link to work:
   carry its current acknowledgment field. Without them, two ends that both wait on a long decode stop for
   good.
 
-Sequence numbers are 15 bits on both sides of the link. The ACK round trip should stay under about 100
+Sequence numbers are 15 bits on both sides of the link. The ACK round trip should stay under about 90
 cycles, or an 8-iteration decode at the edge of the window stalls the far transmitter for a while
 (specification, section Timing of a long decode).
 

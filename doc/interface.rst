@@ -67,7 +67,7 @@ so that it covers at least two edges of ``axi_clk`` even when both pins are rele
    * - Reset
      - Cleared
      - Kept
-   * - Both pins low (power-on)
+   * - Both resets asserted together, even for a single core cycle (power-on)
      - Everything, including the link state: ``next`` becomes 0 and the forwarded acknowledgment becomes
        invalid. While both are low, ``axi_clk`` pulses on every core cycle so that the AXI domain takes
        its reset, and ``axi_phase`` is 0.
@@ -89,8 +89,12 @@ ignored, ``eg_valid``, ``arq_req_valid`` and ``arq_peer_valid`` are 0, and AXI a
 (addresses 0x100 to 0x1FF) wait, with ``s_axi_arready`` or ``s_axi_awready`` low, until the reset ends. During
 an AXI reset the AXI outputs ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are 0. A beat in the first cycle after a core reset ends is taken, and an AXI access in the
-first ``axi_clk`` cycle after either reset ends is served. A core reset ends in the third core cycle after
-``core_rst_n`` rises: a beat presented in that cycle is taken.
+first ``axi_clk`` cycle after either reset ends is served. Counted from the first ``core_clk`` edge at which
+``core_rst_n`` is sampled high, a beat presented in the cycle that ends on the second edge after it is taken.
+The AXI domain leaves its reset at the first ``axi_clk`` edge at least 6 core cycles after the ``core_clk``
+edge at which ``axi_rst_n`` is first sampled high, so a read presented at once is accepted 8 or 9 core
+cycles after that edge, by the phase of ``axi_clk``. A pin that changes near a ``core_clk`` edge can be
+sampled one edge later.
 
 DSP stream
 ----------
@@ -194,8 +198,9 @@ Egress
 
 A word moves when ``eg_valid`` and ``eg_ready`` are both 1. While ``eg_valid`` is 1 and ``eg_ready`` is 0,
 ``eg_valid``, ``eg_data`` and ``eg_last`` hold. Flits leave in sequence order, each exactly once, eight
-words each. With ``eg_ready`` held at 1 the port can carry one word per cycle. ``eg_ready`` may stay low for
-any time. The block then stops delivering, and groups go on being stored while their slots are free.
+words each. With ``eg_ready`` held at 1 a flit's eight words leave in consecutive cycles, and at least seven
+idle cycles separate two flits. ``eg_ready`` may stay low for any time. The block then stops delivering, and
+groups go on being stored while their slots are free.
 
 ACK and NAK requests
 --------------------
@@ -240,7 +245,8 @@ Receiving rules
 
 A good group is one whose hard decisions, taken straight from the DSP or after decoding, form a codeword
 and pass the CRC. Only a good group's header is trusted. ``next`` is the lowest number not yet delivered,
-and the window is ``[next, next + 32)``.
+and the window is ``[next, next + 32)``. A flit counts as delivered in the cycle after its last word moves,
+and ``FLITS``, ``next`` and ``SLOT_FULL`` take it as an event of that cycle (section Registers).
 
 1. A good group inside the window whose slot is not full is stored. A good group outside the window, or one
    whose number is already stored, is a duplicate: it is dropped and the ACK is sent again. A control group
@@ -248,12 +254,17 @@ and the window is ``[next, next + 32)``.
 2. A group whose syndrome is not zero is decoded. A group that fails (no convergence within the iteration
    limit, or a bad CRC) is NAKed by its raw header number when that number lies in the window, is not stored
    and is not the number of another group kept for decoding; otherwise the lowest number in the window that
-   is neither stored nor kept is NAKed. When a good group is stored above ``next`` with lower numbers
-   missing, and when ``next`` has not moved for ``NAK_PERIOD`` cycles, the missing numbers are NAKed,
-   skipping numbers of groups still in decoding. Each number is NAKed at most once between two expiries of the
-   ``NAK_PERIOD`` timer. An expiry clears the NAK bits, so a number NAKed just before it may be NAKed
-   again right after it.
-   When the timer expires it also asks for the ACK again. With ``NAK_PERIOD`` at 0 a lost resend is
+   is neither stored nor kept is NAKed. A raw header with the control flag set names no number in the
+   window. When a good group is stored above ``next`` with lower numbers missing, and when ``next`` has not
+   moved for ``NAK_PERIOD`` cycles, the missing numbers are NAKed, skipping numbers of groups still in
+   decoding. Each number is NAKed at most once between two expiries of the ``NAK_PERIOD`` timer. An expiry
+   clears the NAK bits, so a number NAKed just before it may be NAKed again right after it, and the gap
+   NAKs start again from the lowest gap. With a period shorter than the burst of gap NAKs, higher gaps are
+   NAKed only as lower ones are filled. When the timer expires it also asks for the ACK again.
+   The NAK of ``next`` leaves ``arq_req_*`` ``NAK_PERIOD`` + 4 cycles after the cycle in which the last word
+   of the flit that moved ``next`` is taken, and again every ``NAK_PERIOD`` cycles while ``next`` stays. A
+   ``NAK_PERIOD`` written below the count already run expires in the first cycle in which it applies, and
+   the NAK then leaves 4 cycles after the write's accept edge. With ``NAK_PERIOD`` at 0 a lost resend is
    never recovered.
 3. One failed group may be held. A later group that also fails alone and carries the same raw number is
    then decoded again from the sum of both copies' LLRs, and the CRC judges the result. The held copy is
@@ -354,7 +365,8 @@ the values held at that edge. Every later one waits for the reset to end.
      - ``PEER_ACK``
      - RO
      - 0
-     - [14:0] the last forwarded ACK number
+     - [14:0] the last forwarded ACK number. This field and ``STATUS[18]`` take a forwarded ACK in the
+       cycle of its ``arq_peer_valid`` pulse, so a read whose edge ends that cycle returns the new value.
    * - 0x140 + 4k
      - counters
      - RO
@@ -399,7 +411,7 @@ the values held at that edge. Every later one waits for the reset to end.
      - Combined decodes that passed
    * - 10
      - ``ITERATIONS``
-     - Decoder iterations started
+     - Decoder iterations (when each counts: specification, section Arithmetic)
    * - 11
      - ``TRUNCATED``
      - Groups cut short by ``dsp_start``
@@ -424,22 +436,29 @@ Operating figures
 
    * - Figure
      - Value
-   * - A clean group, arrival to delivery decision
-     - 36 cycles of arrival plus a few cycles of pipeline
+   * - A clean group's acknowledgment field on ``arq_peer_*``
+     - 6 cycles after its 36th beat
+   * - NAK of a codeword with a bad CRC on ``arq_req_*``
+     - 9 cycles after its 36th beat
+   * - ACK on ``arq_req_*`` for a delivery, when no other request is due
+     - 3 cycles after the last word moves
    * - One decoder iteration
      - 132 cycles (three layers of 44)
    * - Iteration limit
      - 8, or ``ITER_LIMIT`` + 1
    * - Pre-pass of a combined decode
-     - 72 cycles
-   * - Longest decode
-     - about 1,140 cycles with 8 iterations
+     - 72 cycles, added to both decode figures below
+   * - A decode that converges after L layers, with the decoder free: 36th beat to its acknowledgment field
+     - 95 + 44 L cycles
+   * - Longest decode, 8 iterations that fail, with the decoder free: 36th beat to its NAK
+     - 1,154 cycles
    * - Window
      - 32 groups
    * - ACK round trip at which an 8-iteration decode stalls the far transmitter
-     - about 100 cycles
+     - about 90 cycles
 
 ``line_gbps`` is the throughput figure of the workload run: 12 valid beats in 13 cycles (one group every 39
 cycles, 53.17 Gb/s offered), one group in 16 with a few bit errors that one or two iterations correct, and
 ``eg_ready`` held high. It counts 2,304 bits for each group delivered in order between the 10th and the last
-delivered group, divided by that time. It must be at least 53.125 Gb/s.
+delivered group, divided by that time. The run ends with 16 clean groups, so that no decode holds back the
+last delivery. It must be at least 53.125 Gb/s.

@@ -107,9 +107,11 @@ column of min1 and the sign product over the 36 columns. A new magnitude replace
 strictly smaller, and a tie goes to min2. After column 35, R_new(l, j) has magnitude min(max(m - 1, 0), 7),
 where m is min2 for the column of min1 and min1 for every other column, and its sign is the sign product
 times the sign of Q(l, j). Then L = Q + R_new. The hard decision of a value is its sign bit.
-An iteration counts when it starts, and a decode that stops in the middle of an iteration has used that
-iteration. There is no syndrome check before the first layer, since ingress has already found the syndrome
-non-zero.
+The first iteration counts when the decode starts, and each later one at the end of its first layer, because
+that layer runs before the decoder knows that the iteration before it did not converge. A decode that
+converges in the last layer of iteration i therefore counts i, and one that stops in the middle of an
+iteration has used that iteration. There is no syndrome check before the first layer, since ingress has
+already found the syndrome non-zero.
 
 Schedule
 ~~~~~~~~
@@ -259,15 +261,18 @@ two of them came from counterexamples.
   once by their raw tag. When the fallback is the lowest free number and that number was already NAKed in
   this period, nothing is sent.
 - A dropped group and a codeword with a bad CRC fall back to the lowest open number in the window when
-  their raw tag is stored or outside the window, as a failed decode does.
+  their raw tag is stored or outside the window, as a failed decode does. A raw tag with the control flag
+  set counts as outside the window, so such a copy is not held either.
 - A clean group and a decoded group with the same number that finish in one cycle are both taken as new:
   neither is a duplicate, and the flit slot goes to the decoder's result.
 - A gap NAK goes to the lowest number below the highest stored one that is neither stored, being decoded,
-  nor NAKed in this period, one a cycle. A number's NAK bit clears when it leaves the window.
+  nor NAKed in this period, one every three cycles (31 gaps take 91 cycles). A number's NAK bit clears when
+  it leaves the window.
 - The NAK timer restarts whenever ``next`` advances. At expiry it clears the NAK bits, NAKs ``next`` if that
   number is neither stored nor being decoded, and asks for the ACK again. Since the NAK bits are then clear,
-the gap rule goes on to NAK every gap below the highest stored number again, one a cycle. Without the repeated ACK a lost
-  last ACK stalled the link for good, because a transmitter with a full window sends only control groups.
+  the gap rule goes on to NAK every gap below the highest stored number again, at the same rate. Without the
+  repeated ACK a lost last ACK stalled the link for good, because a transmitter with a full window sends
+  only control groups.
 - Two peer fields pending at once: a NAK goes first and the ACK in the next cycle. Of two ACKs the newer is
   forwarded.
 - A resend carries its first acknowledgment field. If a group stayed unacknowledged while the peer advanced
@@ -281,10 +286,11 @@ The notes beside the models list the sizes.
 Timing of a long decode
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-With 8 iterations a decode holds ``next`` for about 1,140 cycles (8 x 132 plus queueing, the pre-pass in a
-combined decode, and the drain). The 32-group window covers 32 x 39 = 1,248 cycles of arrivals, so such a
-decode stalls the far transmitter once the ACK round trip exceeds about 100 cycles. The window and the
-iteration limit are required sizes, so this stall is accepted and stated here.
+A layer's syndrome is known only at the end of the next layer's slot, so a single decode of 8 iterations
+takes 25 slots of 44 cycles, and its NAK leaves 1,154 cycles after the group's 36th beat. A combined decode
+adds the 72-cycle pre-pass. The 32-group window covers 32 x 39 = 1,248 cycles of arrivals, so a single
+decode of 8 iterations stalls the far transmitter once the ACK round trip exceeds about 90 cycles. The
+window and the iteration limit are required sizes, so this stall is accepted and stated here.
 
 Clocks, resets, modes and scan
 ------------------------------

@@ -633,7 +633,7 @@ module upwind_fec_tb;
     end
     case (test_name)
       "workload": begin
-        if (index % 16 == 3) begin
+        if (index % 16 == 3 && index < ftx_limit - 16) begin
           kind = KIND_WEAK;
           argument = 4;
         end
@@ -1574,7 +1574,7 @@ module upwind_fec_tb;
     int last;
     int count;
     real gbps;
-    start_traffic(240);
+    start_traffic(244);
     wait_link_idle();
     check_counters(1'b1);
     expect_counter(CNT_DECODE_FAIL, 0, "DECODE_FAIL");
