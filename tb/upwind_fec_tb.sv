@@ -2204,7 +2204,7 @@ module upwind_fec_tb;
   endtask
 
   task automatic run_control();
-    // Both ends stall on long decodes with a round trip beyond 100 cycles
+    // Both ends stall on long decodes with a round trip beyond about 90 cycles
     rtt_cycles = 150;
     frx_frozen = 1'b1;
     start_traffic(120);
