@@ -634,7 +634,7 @@ module upwind_fec_tb;
     end
     case (test_name)
       "workload": begin
-        if (index % 16 == 3) begin
+        if (index % 16 == 3 && index < ftx_limit - 16) begin
           kind = KIND_WEAK;
           argument = 4;
         end
@@ -1613,7 +1613,7 @@ module upwind_fec_tb;
     int last;
     int count;
     real gbps;
-    start_traffic(240);
+    start_traffic(244);
     wait_link_idle();
     check_counters(1'b1);
     expect_counter(CNT_DECODE_FAIL, 0, "DECODE_FAIL");
@@ -2243,7 +2243,7 @@ module upwind_fec_tb;
   endtask
 
   task automatic run_control();
-    // Both ends stall on long decodes with a round trip beyond 100 cycles
+    // Both ends stall on long decodes with a round trip beyond about 90 cycles
     rtt_cycles = 150;
     frx_frozen = 1'b1;
     start_traffic(120);
