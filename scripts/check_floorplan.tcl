@@ -487,6 +487,8 @@ proc check_layers {} {
 # Strap share of the M6 and M7 tracks over the core
 # A track is taken over the length of a strap when a minimum wire on it would break spacing
 # to the strap, that is when it lies within half the strap width plus spacing plus half a wire.
+# The spacing is the layer's spacing table at the strap's width and run length, since a wide
+# strap asks more than the layer's minimum (0.072 against 0.032 um on M6 and M7).
 proc check_straps {} {
   global block
   set core [$block getCoreArea]
@@ -507,7 +509,6 @@ proc check_straps {} {
     }
     set first_track [expr {int(ceil(($low_edge - $origin) / double($step)))}]
     set last_track [expr {min($count - 1, int(floor(($high_edge - $origin) / double($step))))}]
-    set reach [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
     array unset taken
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND}} {
@@ -519,14 +520,17 @@ proc check_straps {} {
             continue
           }
           if {$vertical} {
-            set low [expr {[$box xMin] - $reach}]
-            set high [expr {[$box xMax] + $reach}]
+            set near [$box xMin]
+            set far [$box xMax]
             set length [expr {[$box yMax] - [$box yMin]}]
           } else {
-            set low [expr {[$box yMin] - $reach}]
-            set high [expr {[$box yMax] + $reach}]
+            set near [$box yMin]
+            set far [$box yMax]
             set length [expr {[$box xMax] - [$box xMin]}]
           }
+          set reach [expr {[$layer getSpacing [expr {$far - $near}] $length] + [$layer getWidth] / 2}]
+          set low [expr {$near - $reach}]
+          set high [expr {$far + $reach}]
           set first [expr {max($first_track, int(ceil(($low - $origin + 1) / double($step))))}]
           set last [expr {min($last_track, int(floor(($high - $origin - 1) / double($step))))}]
           for {set k $first} {$k <= $last} {incr k} {
