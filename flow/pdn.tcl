@@ -58,12 +58,19 @@ odb::dbDoubleProperty_create $block fec_feed_vss_dx $strap_step
 odb::dbDoubleProperty_create $block fec_feed_vss_dy $strap_step
 
 # Strap plan
-# M6 and M7 straps are 0.544 um wide and alternate VDD and VSS on a grid of strap steps counted from the
-# VDD feed line, even steps VDD and odd steps VSS. Each feed line carries a bus of six straps one step
-# apart, because the points beside the macros deliver about 13 mA and the spreading around a single strap
-# crossing set most of the drop of the uniform grid. Zones over the heavy macros are dense and the rest is
-# sparse, so that each layer keeps within a quarter of its tracks. A strap closer than 0.70 um to one
-# already planned is left out, since pdngen drops VDD and VSS straps at the 0.64 um track pitch.
+# M6 and M7 straps are 0.544 um wide. In a bus they alternate VDD and VSS on a grid of strap steps counted
+# from the VDD feed line, even steps VDD and odd steps VSS, and in a zone they alternate strap by strap.
+# Every feed column and every feed row across the channel-store column carries a bus of six straps one
+# step apart, because the points beside the macros deliver about 13 mA and the spreading around a single
+# strap crossing set most of the drop of the uniform grid. Zones over the heavy macros are dense and the
+# rest is sparse. A strap closer than 0.70 um to one already planned is left out, since pdngen drops VDD
+# and VSS straps at the 0.64 um track pitch.
+#
+# The spacing table asks 0.072 um beside a strap, so each strap takes 11 or 12 tracks. The sparse pitches
+# keep each layer within a quarter of its tracks: 70 M7 straps take 23.9% and 53 M6 straps 23.7%. In
+# analyze_power_grid on the placed block the worst static drop sits in the decoder row, so its M6 zone
+# keeps two steps. Sparse M6 straps stand 10 um apart, so that every row has an M6 strap of each net
+# within 11.1 um.
 proc strap_plan {low high buses zones} {
   set planned {}
   foreach {line first last} $buses {
@@ -94,15 +101,16 @@ proc strap_plan {low high buses zones} {
   return $kept
 }
 
-# M7: a bus at every feed column, one step apart over the channel-store column, 4.44 um apart elsewhere
+# M7: a bus at every feed column, one step apart over the channel-store column, 5.71 um apart elsewhere
 set buses {}
 for {set x $feed_x0} {$x < $core_x1} {set x [expr {$x + $feed_pitch}]} {
   lappend buses $x -2 3
 }
 set m7_plan [strap_plan $core_x0 $core_x1 $buses \
-  [list $feed_x0 $core_x0 [expr {[lindex $column 2] + 0.5}] 1 $feed_x0 $core_x0 $core_x1 [expr {56.0 / 9}]]]
+  [list $feed_x0 $core_x0 [expr {[lindex $column 2] + 0.5}] 1 $feed_x0 $core_x0 $core_x1 8]]
 
-# M6: a bus at each feed row that crosses the column, two steps apart over the decoder row, 5.71 um apart elsewhere
+# M6: a bus at each feed row that crosses the column and a pair at the others, two steps apart over the
+# decoder row, 10 um apart elsewhere
 set buses {}
 for {set y $feed_y0} {$y < $core_y1} {set y [expr {$y + $feed_pitch}]} {
   if {$y > [lindex $column 1] && $y < [lindex $column 3]} {
@@ -112,7 +120,7 @@ for {set y $feed_y0} {$y < $core_y1} {set y [expr {$y + $feed_pitch}]} {
   }
 }
 set m6_plan [strap_plan $core_y0 $core_y1 $buses \
-  [list $feed_y0 [expr {[lindex $decoder 1] - 2.0}] [expr {[lindex $decoder 3] + 2.0}] 2 $feed_y0 $core_y0 $core_y1 8]]
+  [list $feed_y0 [expr {[lindex $decoder 1] - 2.0}] [expr {[lindex $decoder 3] + 2.0}] 2 $feed_y0 $core_y0 $core_y1 14]]
 
 # Standard-cell grid
 # M5 straps every 4.32 um tie the rails to M6, and M6 and M7 run unbroken over the macros.
