@@ -563,7 +563,9 @@ wires, and the GDS holds every wire of the database).
 RTL freeze
 ----------
 
-The RTL is frozen at commit d3ee2fa, the RTL of every routed run so far, after route run 03 went through
-the whole sign-off with the bench, coverage, equivalence and gate simulation passing. A later RTL change
-needs a reason from a report, a review or a failing test, and CI runs coverage from now on. The outline
-was fixed at the same time (see Floorplan).
+The RTL was frozen at commit d3ee2fa, after route run 03 went through the whole sign-off with the bench,
+coverage, equivalence and gate simulation passing. A later RTL change needs a reason from a report, a review
+or a failing test, and CI runs coverage. Three changes have had one since: the decoder's registered
+branch-clock enable (d397063, a timing report), the flit counted as a core reset begins (6596e1e) and the four
+receive-path mends (a8ba960), the last two each with a bench run that fails before the change. Release 1.2
+has the RTL of a8ba960. The outline was fixed with the freeze (see Floorplan).
