@@ -62,7 +62,7 @@ its own side.
    * - ``VDD``, ``VSS``
      - Over the core
      - M7
-     - 41 VDD and 40 VSS vertical straps that carry the feed points (section Power)
+     - 35 VDD and 35 VSS vertical straps that carry the feed points (section Power)
 
 Every pin stands on a track at the die edge. Pins stand at least two tracks apart (0.096 um), except on
 the east edge between y = 81.5 and 85.5 um, where 13 ARQ and egress control pins sit one track (0.048 um)

@@ -441,11 +441,14 @@ tracks. The feed points of each rail lie on M7 at a 40 um pitch, and every VSS p
 channel-store column and inside the decoder row. The first column of points lies 2 um inside the west core
 edge, and one row of points runs through the middle of the decoder row.
 
-M6 and M7 straps alternate between the rails on the grid of strap steps. Each feed line carries a bus of six
-straps one step apart, because a point beside the macros delivers about 13 mA, and with a single strap
-crossing under it the first 5.7 um of strap in each direction took 8 to 10 mV. M7 is dense over the
-channel-store column and 4.44 um apart elsewhere; M6 is two steps apart over the decoder row and sparse
-elsewhere. The strap shares are 24.1% on M6 and 24.5% on M7. ``make signoff`` writes the feed points from
+M6 and M7 straps alternate between the rails. Each feed column, and each feed row that crosses the
+channel-store column, carries a bus of six straps one step apart, because a point beside the macros delivers
+about 13 mA, and with a single strap crossing under it the first 5.7 um of strap in each direction took 8 to
+10 mV. M7 is dense over the channel-store column and 5.71 um apart elsewhere (70 straps); M6 is two steps
+apart over the decoder row and 10 um apart elsewhere (53 straps), so that every row has an M6 strap of each
+rail within 11.1 um. A track counts as taken where a minimum wire on it would break the spacing that the
+strap's width asks (0.072 um beside a 0.544 um strap), so each strap takes 11 or 12 tracks, and the straps
+take 23.7% of the M6 tracks and 23.9% of M7. ``make signoff`` writes the feed points from
 the final database's grid (``scripts/power_sources.tcl``), and refuses a point that is not on an M7 strap of
 its rail. The sign-off's rebuilt check holds the committed list to that built one, so a floorplan change
 cannot leave the list off the straps.
