@@ -72,15 +72,11 @@
       "+test=slot_race",
       "+test=stall",
       "+test=peer_field",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=resets",
       "+test=registers",
       "+test=control",
       "+test=directed +script=tests/cases/directed_rules.hex",
-      "+test=word_cut",
-      "+test=ack_turn",
-      "+test=window_edge",
-      "+test=decoder_busy"
+      "+test=receive_path"
     ]
   },
   "spec": "doc/specification.rst",

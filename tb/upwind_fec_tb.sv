@@ -2910,27 +2910,191 @@ module upwind_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Main
+  // Power-on between the tests of one run
 
-  initial begin
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    frx_got = '{default: 1'b0};
-    frx_lost = '{default: 1'b0};
+  // Every variable of the bench back to its value at time 0, the tables and the run settings aside
+  task automatic clear_bench_state();
+    cycle = 0;
+    watchdog_cycles = 120000;
+    content_salt = 64'h5EED_F17E_0000_0001;
+    valid_mode = 0;
+    eg_mode = 0;
+    rtt_cycles = 40;
+    noise_state = 64'h0123_4567_89AB_CDEF;
+
+    // Far transmitter and field monitors
+    ftx_base = 0;
+    ftx_next = 0;
+    ftx_limit = 0;
+    ftx_hold = 1 << 30;
+    ftx_window = WINDOW;
+    ftx_copies = '{default: 0};
+    ftx_resend.delete();
+    ftx_control_sent = 0;
+    ftx_resent = 0;
+    history.delete();
+    keep_history = 1'b1;
     ack_field_sent = '{default: 1'b0};
     ack_field_in_data = '{default: 1'b0};
     nak_field_sent = '{default: 0};
     nak_field_clean = '{default: 0};
     nak_field_forwarded = '{default: 0};
-    nak_requests = '{default: 0};
+    flit_override.delete();
+    inject_kind.delete();
+    inject_index.delete();
+    inject_argument.delete();
+
+    // Local transmitter and far receiver
+    l_start = 0;
+    l_base = 0;
+    l_next = 0;
+    l_limit = 0;
+    l_timer = 0;
+    l_interval = 39;
+    l_resend.delete();
+    l_ack_value = 0;
+    l_ack_pending = 1'b0;
+    l_one_shot = 1'b0;
+    l_lose_ack = -1;
+    l_nak.delete();
+    l_control_sent = 0;
+    flight_arrive.delete();
+    flight_number.delete();
+    flight_field.delete();
+    frx_got = '{default: 1'b0};
+    frx_lost = '{default: 1'b0};
+    frx_expect = 0;
+    frx_highest = 0;
+    frx_loss_every = 0;
+    frx_frozen = 1'b0;
+    frx_ack_visible = 0;
+    frx_nak.delete();
+    frx_progress_cycle = 0;
+    field_dirty = 1'b0;
+
+    // DSP driver and expected counters
+    noisy_sent = 0;
+    noise_override.delete();
+    group_beat = COLUMNS;
+    group_length = COLUMNS;
+    group_clean = 1'b0;
+    group_control = 1'b0;
+    group_field = 0;
+    group_seq = 0;
+    end_cycle_of.delete();
+    pattern_count = 0;
+    force_start_cycle = -1;
+    group_end_cycle = 0;
+    force_groups_before = 0;
+    dsp_pause = 1'b0;
+    expect_groups = 0;
+    expect_clean = 0;
+    expect_truncated = 0;
+    expect_control = 0;
+    noisy_groups = 0;
+    observed_flits = 0;
+    observed_naks = 0;
+    observed_acks = 0;
+    core_fall_cycle = 0;
+    core_rise_cycle = -1000000;
+    axi_fall_cycle = 0;
+    axi_rise_cycle = -1000000;
+    core_started = 1'b0;
+    next_dsp_valid = 1'b0;
+    next_dsp_start = 1'b0;
+    next_dsp_llr = '0;
+    dsp_run_beats = 0;
+    dsp_last_valid_cycle = -1;
+    dsp_cut_beats_at.delete();
+    dsp_cut_gap_at.delete();
+    eg_rise_cycle = -1;
+    eg_ready_taken = 1'b0;
+
+    // Egress scoreboard
+    sb_next = 0;
+    sb_word = 0;
+    egress_trigger_word = -1;
+    sb_delivery_cycle.delete();
+    eg_was_stalled = 1'b0;
+    next_eg_ready = 1'b0;
+    eg_low_until = -1;
+    eg_flit_budget = 1 << 30;
+    eg_hold_flit = -1;
+    eg_hold_word = -1;
+    eg_hold_until = -1;
+
+    // ARQ monitors
+    req_ack_seen = 1'b0;
+    req_last_ack = 0;
+    req_last_ack_cycle = -1000;
+    nak_period = 2048;
     last_nak_cycle = '{default: 0};
-    ftx_copies = '{default: 0};
-    load_tables();
-    check_tables();
-    power_on();
-    case (test_name)
+    nak_requests = '{default: 0};
+    peer_valid_seen = 1'b0;
+    peer_last_ack = 0;
+    peer_control_only_forwards = 0;
+    duplicate_ack_marker = 0;
+    last_nak_seq = -1;
+    timer_ack_cycle = -1000000;
+    peer_valid_cycle = -1;
+
+    // AXI4-Lite master
+    axi_state = AXI_IDLE;
+    axi_queue_write.delete();
+    axi_queue_address.delete();
+    axi_queue_data.delete();
+    axi_queue_strobe.delete();
+    axi_done = 0;
+    axi_issued = 0;
+    axi_dropped = 1'b0;
+    axi_address_done = 1'b0;
+    axi_data_done = 1'b0;
+    axi_accept_cycle = 0;
+    axi_current_address = 0;
+    next_awvalid = 1'b0;
+    next_wvalid = 1'b0;
+    next_bready = 1'b0;
+    next_arvalid = 1'b0;
+    next_rready = 1'b0;
+    next_awaddr = '0;
+    next_wdata = '0;
+    next_wstrb = '0;
+    next_araddr = '0;
+    traffic_on = 1'b0;
+    axi_edge_next = 1'b0;
+
+    // Decoder busy run
+    busy_read_cycle.delete();
+    busy_read_value.delete();
+    busy_reading = 1'b0;
+    busy_at[0].delete();
+    busy_at[1].delete();
+    busy_phase[0] = '{default: 1'b0};
+    busy_phase[1] = '{default: 1'b0};
+    busy_failures = "";
+    busy_period = 16;
+  endtask
+
+  // Both pins go low and the outputs settle. The bench's state is then cleared at a rising edge that stands
+  // for the first edge of power_on, so that the next test sees the same cycles, stimulus and monitors as in
+  // a run of its own.
+  task automatic fresh_power_on();
+    traffic_on = 1'b0;
+    next_core_rst_n = 1'b0;
+    next_axi_rst_n = 1'b0;
+    wait_cycles(8);
+    clear_bench_state();
+    wait_cycles(15);
+    next_core_rst_n = 1'b1;
+    next_axi_rst_n = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "decode_heavy": run_decode_heavy();
       "overload": run_overload();
@@ -2949,10 +3113,48 @@ module upwind_fec_tb;
       "ack_turn": run_ack_turn();
       "window_edge": run_window_edge();
       "decoder_busy": run_decoder_busy();
-      default: fail({"unknown test ", test_name});
+      default: fail({"unknown test ", name});
     endcase
-    $display("run %s: %0d cycles, %0d flits, %0d resends, %0d control groups", test_name, cycle, sb_next,
-             ftx_resent, ftx_control_sent);
+  endtask
+
+  // Runs of several tests, one after another, each from its own power-on. The first failure ends the run.
+  initial begin
+    string run_name;
+    string parts [$];
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    case (run_name)
+      "receive_path": parts = '{"word_cut", "ack_turn", "window_edge", "decoder_busy"};
+      "resets": parts = '{"core_reset", "axi_reset"};
+      default: parts = '{run_name};
+    endcase
+    frx_got = '{default: 1'b0};
+    frx_lost = '{default: 1'b0};
+    ack_field_sent = '{default: 1'b0};
+    ack_field_in_data = '{default: 1'b0};
+    nak_field_sent = '{default: 0};
+    nak_field_clean = '{default: 0};
+    nak_field_forwarded = '{default: 0};
+    nak_requests = '{default: 0};
+    last_nak_cycle = '{default: 0};
+    ftx_copies = '{default: 0};
+    load_tables();
+    check_tables();
+    power_on();
+    foreach (parts[k]) begin
+      if (k > 0) begin
+        fresh_power_on();
+      end
+      test_name = parts[k];
+      run_test(test_name);
+      $display("run %s: %0d cycles, %0d flits, %0d resends, %0d control groups", test_name, cycle, sb_next,
+               ftx_resent, ftx_control_sent);
+    end
+    if (parts.size() > 1) begin
+      $display("run %s: %0d tests pass", run_name, parts.size());
+    end
     $display("BENCH PASS");
     $finish;
   end
