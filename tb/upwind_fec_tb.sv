@@ -1061,6 +1061,7 @@ module upwind_fec_tb;
       sb_next++;
       observed_flits++;
       sb_delivery_cycle.push_back(int'(cycle));
+      timer_delivery(int'(cycle));
     end else begin
       sb_word++;
     end
@@ -1104,6 +1105,96 @@ module upwind_fec_tb;
   int  timer_ack_cycle = -1000000;
   int  peer_valid_cycle = -1;
 
+  // NAK timer as Receiving rules 2 gives it at the port. Expiries are kept as the cycles in which the NAK
+  // of next leaves: NAK_PERIOD + 4 cycles after the cycle in which the flit that moved next is taken, then
+  // every NAK_PERIOD cycles; a NAK_PERIOD written below the count already run, 4 cycles after the write is
+  // taken. From a core or AXI reset, or a wrap of the 16-bit count, to the next move of next the timer is
+  // unknown, and a NAK that follows one from that time is judged by the timer's ACK as before.
+  localparam int TIMER_TO_PORT = 4;
+  bit  timer_known = 1'b0;
+  int  timer_known_since = 0;
+  int  timer_period = 2048;
+  int  timer_restart = 0;
+  int  expiry_next = -1;
+  int  expiry_last = -1000000;
+  int  old_expiry_next = -1;
+  int  old_period = 0;
+  int  old_stop = -1;
+
+  task automatic timer_forget();
+    timer_known = 1'b0;
+    expiry_next = -1;
+    old_expiry_next = -1;
+  endtask
+
+  // The old series runs on to its last expiry before the change: one whose NAK leaves up to 4 cycles after
+  // the flit that moves next is taken (it meets the restart), or up to 3 cycles after a write is taken (the
+  // new period applies from the cycle whose expiry leaves at 4). Two changes that close together leave the
+  // timer unknown.
+  task automatic timer_change(input int stop);
+    if (old_expiry_next >= 0 && old_expiry_next <= old_stop) begin
+      timer_forget();
+      return;
+    end
+    old_expiry_next = expiry_next;
+    old_period = timer_period;
+    old_stop = stop;
+  endtask
+
+  task automatic timer_delivery(input int taken);
+    if (!timer_known) begin
+      timer_known_since = taken + TIMER_TO_PORT + 1;
+      old_expiry_next = -1;
+    end else begin
+      timer_change(taken + TIMER_TO_PORT);
+    end
+    timer_known = 1'b1;
+    timer_restart = taken + TIMER_TO_PORT;
+    expiry_next = timer_period > 0 ? timer_restart + timer_period : -1;
+  endtask
+
+  task automatic timer_write(input int data, input int strobe, input int taken);
+    if (trace) begin
+      $display("%0d: NAK_PERIOD write of %0d taken", cycle, data);
+    end
+    if (timer_known) begin
+      timer_change(taken + TIMER_TO_PORT - 1);
+    end
+    if (strobe[0]) begin
+      timer_period[7:0] = data[7:0];
+    end
+    if (strobe[1]) begin
+      timer_period[15:8] = data[15:8];
+    end
+    if (!timer_known) begin
+      return;
+    end
+    // The timer counts on with the period off and wraps at 16 bits
+    if (taken + TIMER_TO_PORT - timer_restart >= 65536) begin
+      timer_forget();
+      return;
+    end
+    expiry_next = -1;
+    if (timer_period > 0) begin
+      expiry_next = timer_restart + timer_period;
+      if (expiry_next < taken + TIMER_TO_PORT) begin
+        expiry_next = taken + TIMER_TO_PORT;
+      end
+    end
+  endtask
+
+  task automatic timer_step();
+    if (old_expiry_next >= 0 && old_expiry_next <= old_stop && int'(cycle) >= old_expiry_next) begin
+      expiry_last = old_expiry_next;
+      old_expiry_next = old_period > 0 ? old_expiry_next + old_period : -1;
+    end
+    if (timer_known && expiry_next >= 0 && int'(cycle) >= expiry_next) begin
+      expiry_last = expiry_next;
+      timer_restart = expiry_next;
+      expiry_next = timer_restart + timer_period;
+    end
+  endtask
+
   task automatic check_requests();
     int seq;
     int behind;
@@ -1113,6 +1204,7 @@ module upwind_fec_tb;
     if (!core_started) begin
       return;
     end
+    timer_step();
     if (arq_req_valid) begin
       if ($isunknown({arq_req_nak, arq_req_seq})) begin
         fail("ARQ request has unknown bits");
@@ -1148,8 +1240,18 @@ module upwind_fec_tb;
         if (seq_distance(seq, sb_next) >= WINDOW) begin
           fail($sformatf("NAK %0d outside the window at %0d", seq, sb_next & 16'h7FFF));
         end
-        if (nak_period > 0 && nak_requests[seq] > 0 && int'(cycle) - last_nak_cycle[seq] < nak_period &&
-            last_nak_cycle[seq] > timer_ack_cycle) begin
+        if (trace && timer_known) begin
+          $display("%0d: NAK %0d, next %0d, last expiry %0d, next expiry %0d", cycle, seq, sb_next & 16'h7FFF,
+                   expiry_last, expiry_next);
+        end
+        if (nak_requests[seq] > 0 && timer_known && last_nak_cycle[seq] >= timer_known_since) begin
+          if (last_nak_cycle[seq] >= expiry_last) begin
+            fail($sformatf("NAK %0d twice within %0d cycles, with no timer expiry between%s", seq,
+                           int'(cycle) - last_nak_cycle[seq],
+                           expiry_last >= 0 ? $sformatf(" (last expiry in cycle %0d)", expiry_last) : ""));
+          end
+        end else if (nak_period > 0 && nak_requests[seq] > 0 && int'(cycle) - last_nak_cycle[seq] < nak_period &&
+                     last_nak_cycle[seq] > timer_ack_cycle) begin
           fail($sformatf("NAK %0d twice within %0d cycles", seq, int'(cycle) - last_nak_cycle[seq]));
         end
         nak_requests[seq]++;
@@ -1218,6 +1320,8 @@ module upwind_fec_tb;
   bit  axi_data_done;
   int  axi_accept_cycle;
   int  axi_current_address;
+  int  axi_current_data;
+  int  axi_current_strobe;
   logic next_awvalid;
   logic next_wvalid;
   logic next_bready;
@@ -1278,6 +1382,9 @@ module upwind_fec_tb;
         end
         if (axi_address_done && axi_data_done) begin
           axi_state = AXI_RESPONSE;
+          if (axi_current_address == REG_NAK_PERIOD) begin
+            timer_write(axi_current_data, axi_current_strobe, int'(cycle));
+          end
         end
       end
       AXI_RESPONSE: begin
@@ -1315,6 +1422,8 @@ module upwind_fec_tb;
     // Inputs for the next axi_clk cycle
     if (axi_state == AXI_IDLE && axi_queue_write.size() > 0) begin
       axi_current_address = axi_queue_address[0];
+      axi_current_data = axi_queue_data[0];
+      axi_current_strobe = axi_queue_strobe[0];
       if (axi_queue_write[0]) begin
         axi_state = AXI_WRITE;
         axi_address_done = 1'b0;
@@ -1391,6 +1500,7 @@ module upwind_fec_tb;
       core_fall_cycle = int'(cycle);
       nak_requests = '{default: 0};
       req_last_ack_cycle = -1000;
+      timer_forget();
     end
     if (core_rst_n === 1'b0 && next_core_rst_n) begin
       core_rise_cycle = int'(cycle);
@@ -1398,6 +1508,8 @@ module upwind_fec_tb;
     end
     if (axi_rst_n === 1'b1 && !next_axi_rst_n) begin
       axi_fall_cycle = int'(cycle);
+      timer_forget();
+      timer_period = 2048;
     end
     if (axi_rst_n === 1'b0 && next_axi_rst_n) begin
       axi_rise_cycle = int'(cycle);
@@ -3037,6 +3149,15 @@ module upwind_fec_tb;
     last_nak_seq = -1;
     timer_ack_cycle = -1000000;
     peer_valid_cycle = -1;
+    timer_known = 1'b0;
+    timer_known_since = 0;
+    timer_period = 2048;
+    timer_restart = 0;
+    expiry_next = -1;
+    expiry_last = -1000000;
+    old_expiry_next = -1;
+    old_period = 0;
+    old_stop = -1;
 
     // AXI4-Lite master
     axi_state = AXI_IDLE;
@@ -3051,6 +3172,8 @@ module upwind_fec_tb;
     axi_data_done = 1'b0;
     axi_accept_cycle = 0;
     axi_current_address = 0;
+    axi_current_data = 0;
+    axi_current_strobe = 0;
     next_awvalid = 1'b0;
     next_wvalid = 1'b0;
     next_bready = 1'b0;
