@@ -1061,6 +1061,7 @@ module upwind_fec_tb;
       sb_next++;
       observed_flits++;
       sb_delivery_cycle.push_back(int'(cycle));
+      timer_delivery(int'(cycle));
     end else begin
       sb_word++;
     end
@@ -1104,6 +1105,96 @@ module upwind_fec_tb;
   int  timer_ack_cycle = -1000000;
   int  peer_valid_cycle = -1;
 
+  // NAK timer as Receiving rules 2 gives it at the port. Expiries are kept as the cycles in which the NAK
+  // of next leaves: NAK_PERIOD + 4 cycles after the cycle in which the flit that moved next is taken, then
+  // every NAK_PERIOD cycles; a NAK_PERIOD written below the count already run, 4 cycles after the write is
+  // taken. From a core or AXI reset, or a wrap of the 16-bit count, to the next move of next the timer is
+  // unknown, and a NAK that follows one from that time is judged by the timer's ACK as before.
+  localparam int TIMER_TO_PORT = 4;
+  bit  timer_known = 1'b0;
+  int  timer_known_since = 0;
+  int  timer_period = 2048;
+  int  timer_restart = 0;
+  int  expiry_next = -1;
+  int  expiry_last = -1000000;
+  int  old_expiry_next = -1;
+  int  old_period = 0;
+  int  old_stop = -1;
+
+  task automatic timer_forget();
+    timer_known = 1'b0;
+    expiry_next = -1;
+    old_expiry_next = -1;
+  endtask
+
+  // The old series runs on to its last expiry before the change: one whose NAK leaves up to 4 cycles after
+  // the flit that moves next is taken (it meets the restart), or up to 3 cycles after a write is taken (the
+  // new period applies from the cycle whose expiry leaves at 4). Two changes that close together leave the
+  // timer unknown.
+  task automatic timer_change(input int stop);
+    if (old_expiry_next >= 0 && old_expiry_next <= old_stop) begin
+      timer_forget();
+      return;
+    end
+    old_expiry_next = expiry_next;
+    old_period = timer_period;
+    old_stop = stop;
+  endtask
+
+  task automatic timer_delivery(input int taken);
+    if (!timer_known) begin
+      timer_known_since = taken + TIMER_TO_PORT + 1;
+      old_expiry_next = -1;
+    end else begin
+      timer_change(taken + TIMER_TO_PORT);
+    end
+    timer_known = 1'b1;
+    timer_restart = taken + TIMER_TO_PORT;
+    expiry_next = timer_period > 0 ? timer_restart + timer_period : -1;
+  endtask
+
+  task automatic timer_write(input int data, input int strobe, input int taken);
+    if (trace) begin
+      $display("%0d: NAK_PERIOD write of %0d taken", cycle, data);
+    end
+    if (timer_known) begin
+      timer_change(taken + TIMER_TO_PORT - 1);
+    end
+    if (strobe[0]) begin
+      timer_period[7:0] = data[7:0];
+    end
+    if (strobe[1]) begin
+      timer_period[15:8] = data[15:8];
+    end
+    if (!timer_known) begin
+      return;
+    end
+    // The timer counts on with the period off and wraps at 16 bits
+    if (taken + TIMER_TO_PORT - timer_restart >= 65536) begin
+      timer_forget();
+      return;
+    end
+    expiry_next = -1;
+    if (timer_period > 0) begin
+      expiry_next = timer_restart + timer_period;
+      if (expiry_next < taken + TIMER_TO_PORT) begin
+        expiry_next = taken + TIMER_TO_PORT;
+      end
+    end
+  endtask
+
+  task automatic timer_step();
+    if (old_expiry_next >= 0 && old_expiry_next <= old_stop && int'(cycle) >= old_expiry_next) begin
+      expiry_last = old_expiry_next;
+      old_expiry_next = old_period > 0 ? old_expiry_next + old_period : -1;
+    end
+    if (timer_known && expiry_next >= 0 && int'(cycle) >= expiry_next) begin
+      expiry_last = expiry_next;
+      timer_restart = expiry_next;
+      expiry_next = timer_restart + timer_period;
+    end
+  endtask
+
   task automatic check_requests();
     int seq;
     int behind;
@@ -1113,6 +1204,7 @@ module upwind_fec_tb;
     if (!core_started) begin
       return;
     end
+    timer_step();
     if (arq_req_valid) begin
       if ($isunknown({arq_req_nak, arq_req_seq})) begin
         fail("ARQ request has unknown bits");
@@ -1148,8 +1240,18 @@ module upwind_fec_tb;
         if (seq_distance(seq, sb_next) >= WINDOW) begin
           fail($sformatf("NAK %0d outside the window at %0d", seq, sb_next & 16'h7FFF));
         end
-        if (nak_period > 0 && nak_requests[seq] > 0 && int'(cycle) - last_nak_cycle[seq] < nak_period &&
-            last_nak_cycle[seq] > timer_ack_cycle) begin
+        if (trace && timer_known) begin
+          $display("%0d: NAK %0d, next %0d, last expiry %0d, next expiry %0d", cycle, seq, sb_next & 16'h7FFF,
+                   expiry_last, expiry_next);
+        end
+        if (nak_requests[seq] > 0 && timer_known && last_nak_cycle[seq] >= timer_known_since) begin
+          if (last_nak_cycle[seq] >= expiry_last) begin
+            fail($sformatf("NAK %0d twice within %0d cycles, with no timer expiry between%s", seq,
+                           int'(cycle) - last_nak_cycle[seq],
+                           expiry_last >= 0 ? $sformatf(" (last expiry in cycle %0d)", expiry_last) : ""));
+          end
+        end else if (nak_period > 0 && nak_requests[seq] > 0 && int'(cycle) - last_nak_cycle[seq] < nak_period &&
+                     last_nak_cycle[seq] > timer_ack_cycle) begin
           fail($sformatf("NAK %0d twice within %0d cycles", seq, int'(cycle) - last_nak_cycle[seq]));
         end
         nak_requests[seq]++;
@@ -1218,6 +1320,8 @@ module upwind_fec_tb;
   bit  axi_data_done;
   int  axi_accept_cycle;
   int  axi_current_address;
+  int  axi_current_data;
+  int  axi_current_strobe;
   logic next_awvalid;
   logic next_wvalid;
   logic next_bready;
@@ -1278,6 +1382,9 @@ module upwind_fec_tb;
         end
         if (axi_address_done && axi_data_done) begin
           axi_state = AXI_RESPONSE;
+          if (axi_current_address == REG_NAK_PERIOD) begin
+            timer_write(axi_current_data, axi_current_strobe, int'(cycle));
+          end
         end
       end
       AXI_RESPONSE: begin
@@ -1315,6 +1422,8 @@ module upwind_fec_tb;
     // Inputs for the next axi_clk cycle
     if (axi_state == AXI_IDLE && axi_queue_write.size() > 0) begin
       axi_current_address = axi_queue_address[0];
+      axi_current_data = axi_queue_data[0];
+      axi_current_strobe = axi_queue_strobe[0];
       if (axi_queue_write[0]) begin
         axi_state = AXI_WRITE;
         axi_address_done = 1'b0;
@@ -1391,6 +1500,7 @@ module upwind_fec_tb;
       core_fall_cycle = int'(cycle);
       nak_requests = '{default: 0};
       req_last_ack_cycle = -1000;
+      timer_forget();
     end
     if (core_rst_n === 1'b0 && next_core_rst_n) begin
       core_rise_cycle = int'(cycle);
@@ -1398,6 +1508,8 @@ module upwind_fec_tb;
     end
     if (axi_rst_n === 1'b1 && !next_axi_rst_n) begin
       axi_fall_cycle = int'(cycle);
+      timer_forget();
+      timer_period = 2048;
     end
     if (axi_rst_n === 1'b0 && next_axi_rst_n) begin
       axi_rise_cycle = int'(cycle);
@@ -2910,27 +3022,202 @@ module upwind_fec_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Main
+  // Power-on between the tests of one run
 
-  initial begin
-    trace = $test$plusargs("trace");
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    frx_got = '{default: 1'b0};
-    frx_lost = '{default: 1'b0};
+  // Every variable of the bench back to its value at time 0, the tables and the run settings aside
+  task automatic clear_bench_state();
+    cycle = 0;
+    watchdog_cycles = 120000;
+    content_salt = 64'h5EED_F17E_0000_0001;
+    valid_mode = 0;
+    eg_mode = 0;
+    rtt_cycles = 40;
+    noise_state = 64'h0123_4567_89AB_CDEF;
+
+    // Far transmitter and field monitors
+    ftx_base = 0;
+    ftx_next = 0;
+    ftx_limit = 0;
+    ftx_hold = 1 << 30;
+    ftx_window = WINDOW;
+    ftx_copies = '{default: 0};
+    ftx_resend.delete();
+    ftx_control_sent = 0;
+    ftx_resent = 0;
+    history.delete();
+    keep_history = 1'b1;
     ack_field_sent = '{default: 1'b0};
     ack_field_in_data = '{default: 1'b0};
     nak_field_sent = '{default: 0};
     nak_field_clean = '{default: 0};
     nak_field_forwarded = '{default: 0};
-    nak_requests = '{default: 0};
+    flit_override.delete();
+    inject_kind.delete();
+    inject_index.delete();
+    inject_argument.delete();
+
+    // Local transmitter and far receiver
+    l_start = 0;
+    l_base = 0;
+    l_next = 0;
+    l_limit = 0;
+    l_timer = 0;
+    l_interval = 39;
+    l_resend.delete();
+    l_ack_value = 0;
+    l_ack_pending = 1'b0;
+    l_one_shot = 1'b0;
+    l_lose_ack = -1;
+    l_nak.delete();
+    l_control_sent = 0;
+    flight_arrive.delete();
+    flight_number.delete();
+    flight_field.delete();
+    frx_got = '{default: 1'b0};
+    frx_lost = '{default: 1'b0};
+    frx_expect = 0;
+    frx_highest = 0;
+    frx_loss_every = 0;
+    frx_frozen = 1'b0;
+    frx_ack_visible = 0;
+    frx_nak.delete();
+    frx_progress_cycle = 0;
+    field_dirty = 1'b0;
+
+    // DSP driver and expected counters
+    noisy_sent = 0;
+    noise_override.delete();
+    group_beat = COLUMNS;
+    group_length = COLUMNS;
+    group_clean = 1'b0;
+    group_control = 1'b0;
+    group_field = 0;
+    group_seq = 0;
+    end_cycle_of.delete();
+    pattern_count = 0;
+    force_start_cycle = -1;
+    group_end_cycle = 0;
+    force_groups_before = 0;
+    dsp_pause = 1'b0;
+    expect_groups = 0;
+    expect_clean = 0;
+    expect_truncated = 0;
+    expect_control = 0;
+    noisy_groups = 0;
+    observed_flits = 0;
+    observed_naks = 0;
+    observed_acks = 0;
+    core_fall_cycle = 0;
+    core_rise_cycle = -1000000;
+    axi_fall_cycle = 0;
+    axi_rise_cycle = -1000000;
+    core_started = 1'b0;
+    next_dsp_valid = 1'b0;
+    next_dsp_start = 1'b0;
+    next_dsp_llr = '0;
+    dsp_run_beats = 0;
+    dsp_last_valid_cycle = -1;
+    dsp_cut_beats_at.delete();
+    dsp_cut_gap_at.delete();
+    eg_rise_cycle = -1;
+    eg_ready_taken = 1'b0;
+
+    // Egress scoreboard
+    sb_next = 0;
+    sb_word = 0;
+    egress_trigger_word = -1;
+    sb_delivery_cycle.delete();
+    eg_was_stalled = 1'b0;
+    next_eg_ready = 1'b0;
+    eg_low_until = -1;
+    eg_flit_budget = 1 << 30;
+    eg_hold_flit = -1;
+    eg_hold_word = -1;
+    eg_hold_until = -1;
+
+    // ARQ monitors
+    req_ack_seen = 1'b0;
+    req_last_ack = 0;
+    req_last_ack_cycle = -1000;
+    nak_period = 2048;
     last_nak_cycle = '{default: 0};
-    ftx_copies = '{default: 0};
-    load_tables();
-    check_tables();
-    power_on();
-    case (test_name)
+    nak_requests = '{default: 0};
+    peer_valid_seen = 1'b0;
+    peer_last_ack = 0;
+    peer_control_only_forwards = 0;
+    duplicate_ack_marker = 0;
+    last_nak_seq = -1;
+    timer_ack_cycle = -1000000;
+    peer_valid_cycle = -1;
+    timer_known = 1'b0;
+    timer_known_since = 0;
+    timer_period = 2048;
+    timer_restart = 0;
+    expiry_next = -1;
+    expiry_last = -1000000;
+    old_expiry_next = -1;
+    old_period = 0;
+    old_stop = -1;
+
+    // AXI4-Lite master
+    axi_state = AXI_IDLE;
+    axi_queue_write.delete();
+    axi_queue_address.delete();
+    axi_queue_data.delete();
+    axi_queue_strobe.delete();
+    axi_done = 0;
+    axi_issued = 0;
+    axi_dropped = 1'b0;
+    axi_address_done = 1'b0;
+    axi_data_done = 1'b0;
+    axi_accept_cycle = 0;
+    axi_current_address = 0;
+    axi_current_data = 0;
+    axi_current_strobe = 0;
+    next_awvalid = 1'b0;
+    next_wvalid = 1'b0;
+    next_bready = 1'b0;
+    next_arvalid = 1'b0;
+    next_rready = 1'b0;
+    next_awaddr = '0;
+    next_wdata = '0;
+    next_wstrb = '0;
+    next_araddr = '0;
+    traffic_on = 1'b0;
+    axi_edge_next = 1'b0;
+
+    // Decoder busy run
+    busy_read_cycle.delete();
+    busy_read_value.delete();
+    busy_reading = 1'b0;
+    busy_at[0].delete();
+    busy_at[1].delete();
+    busy_phase[0] = '{default: 1'b0};
+    busy_phase[1] = '{default: 1'b0};
+    busy_failures = "";
+    busy_period = 16;
+  endtask
+
+  // Both pins go low and the outputs settle. The bench's state is then cleared at a rising edge that stands
+  // for the first edge of power_on, so that the next test sees the same cycles, stimulus and monitors as in
+  // a run of its own.
+  task automatic fresh_power_on();
+    traffic_on = 1'b0;
+    next_core_rst_n = 1'b0;
+    next_axi_rst_n = 1'b0;
+    wait_cycles(8);
+    clear_bench_state();
+    wait_cycles(15);
+    next_core_rst_n = 1'b1;
+    next_axi_rst_n = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "decode_heavy": run_decode_heavy();
       "overload": run_overload();
@@ -2949,10 +3236,48 @@ module upwind_fec_tb;
       "ack_turn": run_ack_turn();
       "window_edge": run_window_edge();
       "decoder_busy": run_decoder_busy();
-      default: fail({"unknown test ", test_name});
+      default: fail({"unknown test ", name});
     endcase
-    $display("run %s: %0d cycles, %0d flits, %0d resends, %0d control groups", test_name, cycle, sb_next,
-             ftx_resent, ftx_control_sent);
+  endtask
+
+  // Runs of several tests, one after another, each from its own power-on. The first failure ends the run.
+  initial begin
+    string run_name;
+    string parts [$];
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
+    end
+    case (run_name)
+      "receive_path": parts = '{"word_cut", "ack_turn", "window_edge", "decoder_busy"};
+      "resets": parts = '{"core_reset", "axi_reset"};
+      default: parts = '{run_name};
+    endcase
+    frx_got = '{default: 1'b0};
+    frx_lost = '{default: 1'b0};
+    ack_field_sent = '{default: 1'b0};
+    ack_field_in_data = '{default: 1'b0};
+    nak_field_sent = '{default: 0};
+    nak_field_clean = '{default: 0};
+    nak_field_forwarded = '{default: 0};
+    nak_requests = '{default: 0};
+    last_nak_cycle = '{default: 0};
+    ftx_copies = '{default: 0};
+    load_tables();
+    check_tables();
+    power_on();
+    foreach (parts[k]) begin
+      if (k > 0) begin
+        fresh_power_on();
+      end
+      test_name = parts[k];
+      run_test(test_name);
+      $display("run %s: %0d cycles, %0d flits, %0d resends, %0d control groups", test_name, cycle, sb_next,
+               ftx_resent, ftx_control_sent);
+    end
+    if (parts.size() > 1) begin
+      $display("run %s: %0d tests pass", run_name, parts.size());
+    end
     $display("BENCH PASS");
     $finish;
   end
