@@ -47,7 +47,8 @@ $(STAMPS)/cts: $(FLOW_DIR)/4_place.odb FORCE
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/eco: $(FLOW_DIR)/6_route.odb FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	@scripts/stamp $@ $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/port_hold_fast.tcl flow/stage.tcl \
+	  flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/finish: $(FLOW_DIR)/7_eco.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/7_eco.odb flow/finish.tcl flow/stage.tcl flow/settings.tcl
 

@@ -108,6 +108,103 @@ proc over_changed_cell {shape} {
   return 0
 }
 
+# Hold of the input ports as the sign-off times it
+# The port budgets count from the register that at_mean_arrival names. The sign-off times one corner a
+# session, where that is the register nearest the corner's mean clock arrival. This session holds the slow
+# and the fast corner, and at_mean_arrival names one register for both: on route run 14 it read +13.8 ps of
+# hold from scan_in[13] where the sign-off read -1.8 ps, since the two registers' fast arrivals lay about
+# 15 ps apart. After each extraction a session of the fast corner alone (flow/port_hold_fast.tcl) times every
+# input port's hold, and this session keeps each port's difference from its own slack. The repair adds a
+# buffer at the pin of each port whose own slack less that difference is under the hold margin, once a
+# pass, for up to three passes. insert_buffer is given the names, since without them it stopped with a
+# segmentation fault in this OpenROAD.
+set port_hold_shift {}
+
+proc port_hold_own {} {
+  set slacks {}
+  foreach port [all_inputs -no_clocks] {
+    set ends [find_timing_paths -from $port -path_delay min -group_path_count 1 -scenes fast]
+    if {![llength $ends]} {
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    if {[string is double -strict $slack]} {
+      dict set slacks [get_full_name $port] $slack
+    }
+  }
+  return $slacks
+}
+
+proc probe_port_hold {name} {
+  global flow_dir port_hold_shift thread_count
+  set odb $flow_dir/${name}_ports.odb
+  set out $flow_dir/reports/eco_${name}_port_hold.txt
+  write_db $odb
+  exec env PORT_HOLD_ODB=$odb PORT_HOLD_SPEF=$flow_dir/$name.spef PORT_HOLD_OUT=$out \
+    openroad -no_init -no_splash -exit -threads $thread_count -log $flow_dir/logs/7_eco_${name}_ports.log \
+    flow/port_hold_fast.tcl > /dev/null
+  file delete $odb
+  set own [port_hold_own]
+  set port_hold_shift {}
+  set listing [open $out]
+  foreach line [split [string trim [read $listing]] \n] {
+    lassign $line port slack
+    if {![dict exists $own $port]} {
+      error "eco: $port has a hold path at the fast corner alone and none here"
+    }
+    dict set port_hold_shift $port [expr {[dict get $own $port] - $slack}]
+  }
+  close $listing
+  if {[dict size $port_hold_shift] != [dict size $own]} {
+    error "eco: [dict size $own] input ports with a hold path here, [dict size $port_hold_shift] at the fast corner alone"
+  }
+}
+
+# Worst hold slack of the input ports at the fast corner alone, as of the last probe and the repairs since
+proc port_hold_slacks {} {
+  global port_hold_shift
+  set slacks {}
+  dict for {port slack} [port_hold_own] {
+    dict set slacks $port [expr {$slack - [dict get $port_hold_shift $port]}]
+  }
+  return $slacks
+}
+
+proc report_port_hold {label} {
+  set worst ""
+  dict for {port slack} [port_hold_slacks] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set worst_port $port
+    }
+  }
+  puts [format "eco: %s input ports' hold at the fast corner alone: worst %.1f ps at %s" $label $worst $worst_port]
+  return $worst
+}
+
+proc repair_port_hold {margin buffer_cell} {
+  set added 0
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set low {}
+    dict for {port slack} [port_hold_slacks] {
+      if {$slack < $margin} {
+        lappend low $port
+      }
+    }
+    if {![llength $low]} {
+      break
+    }
+    foreach port $low {
+      set net [[[ord::get_db_block] findBTerm $port] getNet]
+      incr added
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -buffer_name port_hold_$added \
+        -net_name port_hold_net_$added
+    }
+    puts "eco: port hold pass $pass: [llength $low] input ports under $margin ps: [join [lrange $low 0 7] {, }]"
+  }
+  return $added
+}
+
 # Detailed routing as in the route stage, so that the router holds the routed block for the
 # patches that follow in this session
 set drc $flow_dir/reports/eco_route_drc.rpt
@@ -132,7 +229,9 @@ read_extracted_parasitics 6_route
 report_stage_timing "routed"
 report_worst_path routed
 set electrical [report_electrical "on extracted parasitics"]
-if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
+probe_port_hold 6_route
+set port_hold [report_port_hold "routed"]
+if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $port_hold >= 0 && $electrical == 0} {
   puts "eco: no violation, the routed database is kept"
   write_db $flow_dir/7_eco.odb
   exit
@@ -170,6 +269,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 60 -max_buffer_percent 5} message]} {
     puts "eco: hold repair stopped: $message"
   }
+  puts "eco: round $round: [repair_port_hold 5 BUFx2_ASAP7_75t_R] buffers at input ports"
   repair_timing -setup -setup_margin 0 -max_utilization 60
 
   # Legalization of new and resized cells
@@ -313,7 +413,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   report_stage_timing "after round $round"
   report_worst_path round_$round
   set electrical [report_electrical "after round $round"]
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $electrical == 0} {
+  probe_port_hold 7_eco_$round
+  set port_hold [report_port_hold "after round $round"]
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $port_hold >= 0 && $electrical == 0} {
     break
   }
 }
@@ -321,3 +423,4 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 write_db $flow_dir/7_eco.odb
 report_stage_timing "after the ECO"
 report_electrical "after the ECO"
+report_port_hold "after the ECO"
