@@ -563,6 +563,17 @@ rewrites every wire of the database in its own order and drops the router's patc
 each wire before an extraction and puts it back after (route run 09: the final DEF holds the router's
 wires, and the GDS holds every wire of the database).
 
+Two steps of the ECO stage follow the sign-off where the flow's session sees less. The port budgets count
+from the register at the mean clock arrival, which the sign-off names for each corner in a session of its
+own, while the ECO session holds the slow and the fast corner and names one register for both. So after
+each extraction a session of the fast corner alone (``flow/port_hold_fast.tcl``) reads every input port's
+hold, and the stage buffers at its pin each port under the 5 ps hold margin. The technology LEF gives V1 a
+single spacing of 18 nm, while the deck asks 23 nm corner to corner between two V1 cuts with M2 end caps
+(V1.S.2) and 30 nm between two without. So after each detailed routing every router V1 cut within 30 nm of
+the corner of a cell pin's V1 cut gets a V1 obstruction, and its net is routed again. Route run 14 showed
+one miss of each kind at sign-off: -1.8 ps of hold from ``scan_in[13]``, and a V1.S.2 marker at a clock
+gate's pin.
+
 RTL freeze
 ----------
 
