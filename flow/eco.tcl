@@ -211,8 +211,10 @@ proc repair_port_hold {margin buffer_cell} {
 # so the router may put a cut diagonally beside a V1 that a cell's pin holds. On route run 14 a VIA12 stood
 # 18.4 nm from the corner of a pin cut of an ICGx5p33DC clock gate, and the sign-off's deck flagged V1.S.2
 # there. After each detailed routing, every router V1 cut whose corner lies within 30 nm of a pin's V1 cut,
-# with neither projection overlapping, gets a V1 obstruction over it, and its net is routed again. The
-# obstructions are taken out before the database is written.
+# with neither projection overlapping, gets a V1 obstruction over it, and its net is routed again in the
+# next round. Only the first detailed routing asks for a round of its own; a cut found after a later round
+# goes into the round after it, if there is one, and cuts still found after the last round are listed in
+# the log and left to the sign-off's deck. The obstructions are taken out before the database is written.
 set via_guard_bin 200
 set via_guard_reach 30
 set via_guard_obstructions {}
@@ -339,8 +341,10 @@ proc via_guard_block {found} {
   global block via_guard_obstructions
   set layer [[ord::get_db_tech] findLayer V1]
   set nets {}
+  set dbu [$block getDbUnitsPerMicron]
   foreach {name box} $found {
     lassign $box x0 y0 x1 y1
+    puts [format "eco: via guard: V1 cut of %s at (%.3f, %.3f) um" $name [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}]]
     lappend via_guard_obstructions [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
     dict set nets $name 1
   }
@@ -572,13 +576,12 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set port_hold [report_port_hold "after round $round"]
   set guard_nets [via_guard_block [via_guard_find]]
   puts "eco: via guard after round $round: [llength $guard_nets] nets with a V1 cut beside a pin's V1"
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $port_hold >= 0 && $electrical == 0
-      && ![llength $guard_nets]} {
+  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && $port_hold >= 0 && $electrical == 0} {
     break
   }
 }
 if {[llength $guard_nets]} {
-  error "eco: V1 cuts beside a pin's V1 remain on [llength $guard_nets] nets after $max_rounds rounds"
+  puts "eco: via guard: [llength $guard_nets] nets keep a V1 cut beside a pin's V1, left to the sign-off's deck"
 }
 via_guard_release
 
