@@ -6,11 +6,13 @@ seven-metal stack: its signals and its power grid use M1 to M7, and nothing lies
 the block as a GDS, a LEF abstract, a netlist, parasitics, constraints and Liberty timing models, all built
 by ``make views`` from the final database.
 
-The block is signed off on the seven-metal extraction: release 1.1 comes from route run 11, whose ``make
-signoff`` from an empty build folder ended with SIGNOFF PASS (29 checks in both modes at SS, TT and FF,
-every net extracted with the seven-metal rules of ``flow/tech.py``) and every own final check passing.
-Route run 12 repeated the same command on another machine of the same kind and gave the same figures, and
-``signoff run --release`` on its build passed (31 checks, the 8 planted faults each caught). Release 1.0 (route run 09) was timed with the kit's nine-metal rule file and is superseded. The measured figures
+Release 1.1 (route run 11, build inputs of 99865ff) is the last signed-off release: its ``make signoff``
+from an empty build folder ended with SIGNOFF PASS (29 checks in both modes at SS, TT and FF, every net
+extracted with the seven-metal rules of ``flow/tech.py``), and ``signoff run --release`` on route run 12's
+repeat passed (31 checks). Release 1.2 (route run 17, build inputs of 0d2a1f2) mends four receive-path
+faults of the RTL and thins the M6 and M7 straps, and is not signed off: its sign-off fails on one DRC
+marker (V1.S.2 at a clock gate's pin) and the core clock's insertion is 351.9 ps against 350 ps. Release
+1.1 has the four faults that release 1.2 mends (specification, section RTL freeze). The measured figures
 stand in the section Figures of the current run, and the pin places in the table of pins, so that the
 text does not repeat them.
 
@@ -287,8 +289,9 @@ own parasitics of that run it agreed within 3 ps.
 A chip with its own drivers on the ``dsp_*`` inputs gets their hold as the budget driver gives it when its
 drivers are at least as slow as a ``BUFx2_ASAP7_75t_R``. With that driver and the sign-off's derates,
 plain OpenSTA reads +9.5 ps of hold at the ``dsp_*`` inputs at FF on route run 11's views. Without any
-driver the same inputs read +1.1 ps (port report), because an ideal edge at the pin is faster than the
-budget assumes.
+driver the same inputs read +1.1 ps there and -2.2 ps on route run 17 (port report), because an ideal
+edge at the pin is faster than the budget assumes; the sign-off, with the budget driver, reads +2.1 ps at
+FF for the whole block on route run 17.
 
 The Liberty models time every port against ``core_clk``. ``axi_clk`` has no port, so the model is written
 with ``core_clk`` reaching the AXI registers through the divider's gate, and each ``s_axi_*`` arc counts
@@ -322,11 +325,11 @@ care:
 Figures of the current run
 --------------------------
 
-Every figure below is from route run 11 (runs table, route run 11 record), the run of release 1.1, unless
-it names another run. Route run 12 read the same figures from the sign-off and the own checks. Figures
-that rest on the macros' abstract, typical-only timing or assumed macro power are estimates.
+Every figure below is from route run 17 (runs table, route run 17 record), the layout of release 1.2,
+unless it names another run. Figures that rest on the macros' abstract, typical-only timing or assumed
+macro power are estimates.
 
-.. list-table:: Route run 11
+.. list-table:: Route run 17
    :header-rows: 1
 
    * - Figure
@@ -336,28 +339,28 @@ that rest on the macros' abstract, typical-only timing or assumed macro power ar
      - 216.864 x 166.86 um (frozen outline)
      - Final database, abstract
    * - Clock insertion at SS, latest register
-     - 332.1 ps for ``core_clk`` (limit 350 ps), 294.5 ps for ``axi_clk`` (limit 420 ps)
+     - 351.9 ps for ``core_clk`` (limit 350 ps, over), 303.2 ps for ``axi_clk`` (limit 420 ps)
      - Own clock-tree check, extracted, 5% derate
    * - Register skew at SS
-     - 69.2 ps for ``core_clk`` (limit 80 ps), 10.6 ps for ``axi_clk``. The sign-off reads 62.7 ps.
+     - 79.9 ps for ``core_clk`` (limit 80 ps), 14.6 ps for ``axi_clk``. The sign-off reads 72.4 ps.
      - Own clock-tree check, sign-off
    * - Spread of the port registers' clock at SS
-     - 24.2 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
+     - 23.9 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
      - Sign-off
    * - Mean register arrival of ``core_clk``
-     - 261.6 ps at SS without a port driver. The sign-off, with a ``BUFx2_ASAP7_75t_R`` at the clock pin
-       and the 5% derate, reads 277.1, 218.8 and 187.9 ps at SS, TT and FF.
+     - 265.5 ps at SS without a port driver. The sign-off, with a ``BUFx2_ASAP7_75t_R`` at the clock pin
+       and the 5% derate, reads 281.0, 223.0 and 192.4 ps at SS, TT and FF.
      - Views, sign-off
    * - Clock-tree path arcs of the models
      - Route run 06: 218.9 to 312.5 ps at SS, 153.7 to 216.3 ps at FF
      - Liberty models, without derate
    * - Worst setup slack, functional mode
-     - +40.2 ps at SS, +182.1 ps at TT, +254.1 ps at FF; at SS from ``eg_ready`` (560 ps input budget) to
-       the enable of a cloned flit-buffer clock gate
+     - +13.5 ps at SS, +199.1 ps at TT, +272.3 ps at FF; at SS from the decoder's branch-clock request
+       register to the enable of a cloned decoder clock gate
      - Sign-off
    * - Worst hold slack, functional mode
-     - +27.8 ps at SS, +14.4 ps at TT, +2.0 ps at FF; at FF from a check-node register to a decoder
-       macro's write-data pin (an estimate, since the macro's timing is typical only)
+     - +25.4 ps at SS, +12.8 ps at TT, +2.1 ps at FF; at FF from an ingress word register to the flit
+       buffer macro's write-data pin (an estimate, since the macro's timing is typical only)
      - Sign-off
    * - Worst slack, shift mode
      - Setup above +8.5 ns at every corner, hold as in the functional mode
@@ -366,21 +369,22 @@ that rest on the macros' abstract, typical-only timing or assumed macro power ar
      - None at any corner
      - Sign-off
    * - Power at the workload (estimate)
-     - 86.1 mW, 73.5 mW of it in the macros' Liberty models
+     - 86.0 mW, 73.4 mW of it in the macros' Liberty models
      - Sign-off power check
    * - Static drop at SS (estimate)
-     - 1.84% (11.6 mV) on the worst rail, against 2.5%
+     - 2.16% (13.6 mV) on VDD, 1.74% (11.0 mV) on VSS, against 2.5%
      - Sign-off
    * - Strap share of the tracks over the core
-     - 24.3% of M6, 24.9% of M7
+     - 23.7% of M6, 23.9% of M7, a track counted as taken where a minimum wire on it would break the
+       spacing that a strap's width asks
      - Own floorplan check
    * - Tracks that cross the block free in the abstract
-     - 912 of 2,607 on M6 (35.0%), 2,215 of 3,389 on M7 (65.4%)
+     - 939 of 2,607 on M6 (36.0%), 2,308 of 3,389 on M7 (68.1%)
      - Abstract check
    * - Worst port slack at SS, setup
-     - ``eg_ready`` +55.6 ps, ``arq_*`` +144.4 ps, ``scan_out`` +177.5 ps, every other group above +232 ps
+     - ``eg_ready`` +72.8 ps, ``arq_*`` +158.1 ps, ``scan_out`` +193.1 ps, every other group above +256 ps
      - Port report, netlist without port drivers
    * - Worst port slack at FF, hold
-     - ``dsp_*`` +1.1 ps, ``s_axi_*`` +1.7 ps, ``scan_in`` +5.0 ps, ``eg_ready`` +29.1 ps, outputs above
-       +50 ps. The models read -6.4 ps on the ``s_axi_*`` inputs.
+     - ``dsp_*`` -2.2 ps, ``s_axi_*`` +2.8 ps, ``scan_in`` +3.9 ps, ``eg_ready`` +39.8 ps, outputs above
+       +49 ps, with an ideal edge at each input pin. The models read -5.2 ps on the ``s_axi_*`` inputs.
      - Port report, netlist without port drivers

@@ -453,10 +453,10 @@ the final database's grid (``scripts/power_sources.tcl``), and refuses a point t
 its rail. The sign-off's rebuilt check holds the committed list to that built one, so a floorplan change
 cannot leave the list off the straps.
 
-On route run 01 the first grid (straps alternating at 5.714 um, VSS points 20 um east and north of the VDD
+On route run 17 the grid reads 2.16% (13.6 mV) on VDD, at the clock macro beside the channel-store column,
+and 1.74% (11.0 mV) on VSS at SS, against 2.5%. On route run 01 the first grid (straps alternating at 5.714 um, VSS points 20 um east and north of the VDD
 points) read 2.89% on VDD and 6.02% on VSS at SS, because the channel-store column's VSS current crossed
-20 um of M6 to its nearest point. The present grid, built on that routed database in place of the first,
-reads 1.61% on VDD and 1.74% on VSS (10.1 and 11.0 mV, worst at ``u_decoder.u_vn_memory.g_macro[1]``), against
+20 um of M6 to its nearest point. The next grid, built on that routed database in place of the first, read 1.61% on VDD and 1.74% on VSS (10.1 and 11.0 mV, worst at ``u_decoder.u_vn_memory.g_macro[1]``), against
 2.5% of 0.63 V at SS, 15.75 mV per rail. The feed current is budgeted from the power map, because the points
 beside the macros carry the most current.
 

@@ -11,7 +11,7 @@ Build
 ``make gds THREADS=8`` from an empty build folder in a clean clone of commit 758fbc6 (build inputs of
 99865ff), on a machine of the same kind as route runs 11 and 12: 144 min 48 s. Every stage line equals
 those of route runs 11 and 12 (the detailed router's first iteration found 23,937 violations), and the
-layout picture that ``flow/layout_picture.py`` draws from this ``8_final.odb`` is ``doc/layout.png``
+layout picture that ``flow/layout_picture.py`` draws from this ``8_final.odb`` is the ``doc/layout.png`` of release 1.1
 byte for byte.
 
 .. code-block:: text

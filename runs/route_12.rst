@@ -12,7 +12,7 @@ Repeat across machines
 
 Every stage line and every sign-off figure equals route run 11's. The ECO stage's first detailed routing
 started from the same 23,937 violations, and the layout picture that ``flow/layout_picture.py`` draws from
-``8_final.odb`` is the same file, byte for byte, as ``doc/layout.png``. ``--record`` wrote a
+``8_final.odb`` is the same file, byte for byte, as route run 11's ``doc/layout.png``. ``--record`` wrote a
 ``runs/signoff.csv`` equal to the committed one.
 
 .. code-block:: text

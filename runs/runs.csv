@@ -28,3 +28,8 @@ route_10,d397063,route,44.7,0.0,-8.3,,0,8818,57596,registered decoder clock requ
 route_11,99865ff,eco,46.9,0.0,2.0,,0,9052,59069,registered decoder clock request and egress count at reset; seven-metal extraction everywhere; make signoff from an empty build folder; one repair round
 route_12,318d3a6,signoff,46.9,0.0,2.0,,0,9052,59069,route run 11 repeated from an empty build folder on another machine with equal figures; --release SIGNOFF PASS (31 passed; faults 8 of 8)
 route_13,758fbc6,gds,46.9,0.0,2.0,,0,9052,59069,make gds from an empty build folder with the same stage figures as route runs 11 and 12; thirteen DRC draws on its GDS all pass and place 267 distinct windows of 374
+route_14,55125c1,eco,11.3,0.0,2.1,0,,9059,59104,receive-path RTL mends and thinner M6 and M7 straps; make signoff from an empty build folder; sign-off stopped by hand after failing design (16 bench runs) and showing -1.8 ps hold at scan_in[13] and one V1.S.2 marker
+route_15,868a091,route,12.2,0.0,-3.1,0,0,9041,58879,folded bench; from an empty build folder; stopped by hand in the ECO stage; routed setup differs from route_14 with equal inputs
+route_16,13ba8ab,place,,,,,,,,ECO port hold step; from an empty build folder; stopped by hand in placement
+route_14,0595b39,eco,,,,,,,,ECO stage again on route_14's routing with the port hold step and the first V1 guard: 26 port buffers; the guard kept finding the same cut; stopped by hand in round 3
+route_17,0d2a1f2,signoff,13.5,0.0,2.1,0,1,9061,59130,synthesis to routing from an empty build folder at 0595b39 and the ECO stage onward at 0d2a1f2; SIGNOFF FAIL on one V1.S.2 marker (28 passed); own clock-tree check fails on 351.9 ps core insertion; IR 2.16%

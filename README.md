@@ -9,80 +9,83 @@ as the level `upwind_fec`.
 
 ![Routed layout](doc/layout.png)
 
-Route run 11, the final database (build inputs of commit 99865ff): cell density in green, macros in grey with their pin
-edge in yellow, M7 straps in red (VDD) and blue (VSS), signal pins in white. Drawn by
+Route run 17, the final database (build inputs of commit 0d2a1f2): cell density in green, macros in grey with
+their pin edge in yellow, M7 straps in red (VDD) and blue (VSS), signal pins in white. Drawn by
 `flow/layout_picture.py` from `build/flow/8_final.odb`.
 
-**Status: signed off on the seven-metal stack, release 1.1.** Route run 11 ran `make signoff THREADS=8
-SIGNOFF_ARGS="--record -j 12"` from an empty build folder in a clean clone of commit 99865ff and ended with
-exit 0: `SIGNOFF PASS upwind_fec: 29 passed` (the `signoff` command in both modes at SS, TT and FF, every
-net extracted with the seven-metal rules of `flow/tech.py`) and every own final check passing
-(`runs/route_11.rst`, `runs/signoff.csv`). Route run 12 repeated that command from an empty build folder on another machine of the same kind (commit 318d3a6, the same build inputs) and read the same figures, and `signoff run signoff/upwind_fec.toml --release` on its build gave `SIGNOFF PASS upwind_fec: 31 passed` (the 8 planted faults each caught, the 16 recorded figures equal to `runs/signoff.csv`; `runs/route_12.rst`). The outline stays at 216.86 x 166.86 um. Since
-release 1.0 the decoder's branch-clock enable is a register (route run 09's worst path, 5.5 ps, went
-through its combinational enable), a flit delivered as a core reset begins is counted, and the flow, the
-views and the sign-off extract with one rule set, the seven-metal one.
+**Status: release 1.2 is not signed off; release 1.1 (route run 11) is the last signed-off release.**
+Release 1.2 mends four receive-path faults of the RTL (a8ba960, each with a bench run that fails before the
+mend), counts the M6 and M7 strap share with the spacing a strap's width asks and thins the grid to meet it,
+and adds two steps to the ECO stage (input ports' hold read at the fast corner alone, and a guard of router
+V1 cuts beside a cell pin's V1). Its layout, route run 17, ended `SIGNOFF FAIL upwind_fec: 28 passed; failed:
+drc` on one V1.S.2 marker at (110.27, 133.01) um, and the own clock-tree check fails on the core clock's
+insertion, 351.9 ps at SS against 350 ps; every other own final check passes (`runs/route_17.rst`). The
+marker stands in `signoff/pending`, so a sign-off of this layout reads OPEN until it is mended. Route run 17
+is not a single run from an empty build folder: synthesis to routing ran from one at commit 0595b39, and
+the ECO stage to the sign-off again at 0d2a1f2, which changes only the ECO stage's script.
 
 Releases are named by commit, since a tag does not reach a clone:
 
 | Release | Commit | Extraction | Verdict |
 |---|---|---|---|
-| 1.1 | build inputs of 99865ff, with the records and documents of the commit that carries this table | seven-metal rules of `flow/tech.py` (route, ECO, clock-tree check, views, sign-off) | SIGNOFF PASS (29 checks), route run 11; the same figures and `--release` SIGNOFF PASS (31 checks), route run 12 |
+| 1.2 (candidate) | build inputs of 0d2a1f2, route run 17 | seven-metal rules of `flow/tech.py` | SIGNOFF FAIL (28 checks pass, drc fails on one marker); own clock-tree check fails (insertion 351.9 ps) |
+| 1.1 | build inputs of 99865ff | seven-metal rules of `flow/tech.py` (route, ECO, clock-tree check, views, sign-off) | SIGNOFF PASS (29 checks), route run 11; the same figures and `--release` SIGNOFF PASS (31 checks), route run 12 |
 | 1.0 | c609f21 | the kit's nine-metal rule file, read on the seven-metal technology | SIGNOFF PASS (29 checks; `--release` 31), route run 09 |
 
-Release 1.0 was timed and signed off with the kit's rule file, which reads 5.4% less wire capacitance on
-a seven-metal technology than the stack has (`runs/rcx_01.rst`); on the seven-metal rules its database
-reads -21.0 ps of setup at SS. To rebuild 1.0, check out c609f21 and run `make signoff THREADS=8` from an
-empty build folder. The flow repeats exactly on one machine at a fixed thread count. Across machines of
-the same kind it is not guaranteed: route runs 11 and 12 gave equal figures on two machines, but
-release 1.0's `make signoff THREADS=8` passed with figures close to
-these but not equal (setup +6.6 ps against +5.5 ps, 58,251 cells against 58,254), since the detailed
-router's first iteration already differed there.
+Release 1.1 has the four receive-path faults that release 1.2 mends, and its M6 and M7 straps take 27.3%
+and 27.9% of the tracks when counted with the spacing a strap's width asks (its records give 24.3% and
+24.9%, counted with the layer's minimum spacing). To rebuild 1.1, check out 99865ff and run `make signoff
+THREADS=8` from an empty build folder. Release 1.0 was timed and signed off with the kit's rule file, which
+reads 5.4% less wire capacitance on a seven-metal technology than the stack has (`runs/rcx_01.rst`). The
+flow repeated exactly on one machine at a fixed thread count up to release 1.1 (route runs 11, 12 and 13
+gave equal figures on two machines); route runs 14 and 15, with equal inputs, read different routed setup
+(13.5 and 12.2 ps) with other runs beside them, so a repeat is not guaranteed.
 
 ## Targets and results
 
-Figures come from route run 11 (commit 99865ff, sign-off on the seven-metal extraction) unless the last
-column says otherwise; `runs/runs.csv` lists every run.
+Figures come from route run 17 (build inputs of commit 0d2a1f2) unless the last column says otherwise;
+`runs/runs.csv` lists every run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput `line_gbps` | at least 53.125 Gb/s | 53.192 | sign-off bench, route run 11 |
-| Bench, 12 runs | pass | pass (15 items; `core_reset` now ends with four resets aimed at a flit's last words) | sign-off, route run 11 |
-| Wrap of the 15-bit `next` | crossed in simulation | pass, 32,928 flits, 14 resends (outside CI, `make wrap`) | bench run on the RTL of 99865ff |
-| Gate simulation (synthesized and final netlists, from random and all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 11 |
-| Coverage | 90% of lines and branches | 99.4% of lines, 98.3% of branches | sign-off, route run 11 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 90% in control (survivors 25, 96, 97, argued in `runs/mutants_02.rst`) | sign-off, route run 11 |
-| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 11 |
-| Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass; corners SS, TT, FF each with the seven-metal rules | sign-off, route run 11 |
-| LVS, DRC, routing | pass | pass: 0 DRC violations in the sign-off's draw of 75 of 374 windows (267 distinct windows placed in thirteen draws on route run 13's GDS, all passing; `runs/drc_13.rst`), 0 router-checker markers, every database wire in the GDS | sign-off, route run 11 |
-| Setup, both modes, SS/TT/FF, extracted | no negative slack | +40.2 ps at SS (func), +182.1 ps at TT, +254.1 ps at FF; +8,560.6 ps at SS (shift) | sign-off, route run 11 |
-| Hold, both modes | no negative slack | +2.0 ps at FF, +14.4 ps at TT, +27.8 ps at SS, the same in both modes | sign-off, route run 11 |
-| Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 11 |
-| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | 49.4 ps, 24.2 ps | sign-off, route run 11 |
-| Insertion delay at SS | 350 ps, 420 ps behind the divider | 332.1 ps core, 294.5 ps AXI (extracted, seven-metal rules) | own check, route run 11 |
-| Skew | 80 ps | 69.2 ps core, 10.6 ps AXI (own check); 62.7 ps by the sign-off's measure | own check and sign-off, route run 11 |
-| Static IR drop at SS | 2.5% per rail | 1.84% (11.6 mV), worst rail | sign-off, route run 11 |
-| Power at the throughput workload | reported | 86.1 mW (73.5 mW in the macros' models), an estimate since the macros' power is only what their models state | sign-off, route run 11 |
-| Instances | about 50,000 | 59,069 placed, 51,648 synthesized cells | route run 11 |
-| Utilization | 46 +/- 1% on the final database | 46.49% | own check, route run 11 |
-| Outline | 1.3:1, fixed at RTL freeze | 216.864 x 166.860 um, 1.2997 | own check, route run 11 |
-| M6 and M7 strap share | at most 25% of tracks | 24.3% and 24.9% | own check, route run 11 |
-| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 11 |
-| SLVT share | at most 25% of cells | 2.15% (1,271 of 59,069) | own check, route run 11 |
-| Scan | 16 chains, balanced; flush through every chain | 15 of 743 or 744 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 11 |
-| Four-state reset check | no unknown control output | pass | own check, route run 11 |
-| LEF abstract | M1 to M7, every port a pin | pass, 697 ports | own check, route run 11 |
-| Hand-off views | each read back by another tool | pass; the models carry `s_axi_*` arcs on `core_clk` | `make views`, route run 11 |
-| Full sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; not applicable: frozen, antenna, levels, faults, record | route run 11, 99865ff |
-| Release bars (`--release`) | SIGNOFF PASS, nothing open | SIGNOFF PASS: 31 checks pass, faults 8 of 8 caught, record 16 of 16 | route run 12, 318d3a6 (build inputs of 99865ff) |
+| Throughput `line_gbps` | at least 53.125 Gb/s | 53.192 | sign-off bench, route run 17 |
+| Bench, 12 runs | pass | pass (15 items; `receive_path` holds the four runs of the receive-path mends, `resets` the core and AXI reset runs) | sign-off, route run 17 |
+| Wrap of the 15-bit `next` | crossed in simulation | pass, 32,928 flits, 14 resends (outside CI, `make wrap`) | bench run on the RTL of 868a091 |
+| Gate simulation (synthesized and final netlists, from random and all-ones starts) | pass | pass, 24 of 24 | sign-off, route run 17 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.7% of branches | sign-off, route run 17 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 85% in control (survivors 25, 96, 97, 98, argued in `runs/mutants_02.rst` and `runs/mutants_03.rst`) | sign-off, route run 17 |
+| Equivalence (RTL and synthesized netlist against the final netlist) | pass | pass | sign-off, route run 17 |
+| Structure, size, crossings, design, macros, grid, corners, parasitics, constraints, SDC | pass | pass; corners SS, TT, FF each with the seven-metal rules | sign-off, route run 17 |
+| LVS, routing | pass | pass: every database wire in the GDS, 0 router-checker markers | sign-off, route run 17 |
+| DRC | pass | **fail**: 1 V1.S.2 marker at (110.27, 133.01) um in the sign-off's draw of 75 of 374 windows; no other draw was run on this GDS | sign-off, route run 17 |
+| Setup, both modes, SS/TT/FF, extracted | no negative slack | +13.5 ps at SS (func), +199.1 ps at TT, +272.3 ps at FF; +8,557.7 ps at SS (shift) | sign-off, route run 17 |
+| Hold, both modes | no negative slack | +2.1 ps at FF, +12.8 ps at TT, +25.4 ps at SS, the same in both modes | sign-off, route run 17 |
+| Slew | Liberty and SDC limits | none over (electrical 13 of 13) | sign-off, route run 17 |
+| Clocks (clock-pin slew at TT, port skew) | 60 ps, 5% of the period | 49.9 ps, 23.9 ps | sign-off, route run 17 |
+| Insertion delay at SS | 350 ps, 420 ps behind the divider | **351.9 ps core (over)**, 303.2 ps AXI (extracted, seven-metal rules) | own check, route run 17 |
+| Skew | 80 ps | 79.9 ps core, 14.6 ps AXI (own check); 72.4 ps by the sign-off's measure | own check and sign-off, route run 17 |
+| Static IR drop at SS | 2.5% per rail | 2.16% (13.6 mV) on VDD, 1.74% (11.0 mV) on VSS | sign-off, route run 17 |
+| Power at the throughput workload | reported | 86.0 mW (73.4 mW in the macros' models), an estimate since the macros' power is only what their models state | sign-off, route run 17 |
+| Instances | about 50,000 | 59,130 placed, 52,030 synthesized cells | route run 17 |
+| Utilization | 46 +/- 1% on the final database | 46.52% | own check, route run 17 |
+| Outline | 1.3:1, fixed at RTL freeze | 216.864 x 166.860 um, 1.2997 | own check, route run 17 |
+| M6 and M7 strap share | at most 25% of tracks | 23.7% and 23.9%, counting a track as taken where a minimum wire on it would break the spacing a strap's width asks | own check, route run 17 |
+| Layer ceiling in the GDS | no shape above M7 | none | own check, route run 17 |
+| SLVT share | at most 25% of cells | 2.24% (1,322 of 59,130) | own check, route run 17 |
+| Scan | 16 chains, balanced; flush through every chain | 15 of 743 or 744 flops and 94 (AXI); flush passes on the routed netlist | own checks, route run 17 |
+| Four-state reset check | no unknown control output | pass | own check, route run 17 |
+| LEF abstract | M1 to M7, every port a pin | pass, 697 ports | own check, route run 17 |
+| Hand-off views | each read back by another tool | pass; the models carry `s_axi_*` arcs on `core_clk` | `make views`, route run 17 |
+| Full sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, drc fails; not applicable: frozen, antenna, levels, faults, record | route run 17, 0d2a1f2 |
+| Release bars (`--release`) | SIGNOFF PASS, nothing open | not run on release 1.2; release 1.1: SIGNOFF PASS, 31 checks, route run 12 | route run 12, 318d3a6 (build inputs of 99865ff) |
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the bench with coverage and mutants
 through `signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
 checks, `signoff --early` on the placed block, and a scan flush through every chain, side by side where
-they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 99865ff it
-took 785 s (13 minutes) beside one flow run of 8 threads, and 728 s on commit 9e3466b beside two DRC runs
-of 4 threads each; synthesis and placement set its length.
+they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 0d2a1f2 it took 342 s
+beside one ECO stage of 8 threads, and 785 s on commit 99865ff beside one flow run of 8 threads; synthesis and placement set its length.
 
 | Command | What it does |
 |---|---|
@@ -128,21 +131,45 @@ folder; every result is rebuilt from the committed files.
 
 ## Open items
 
-`signoff/pending` is empty: nothing of the sign-off is open.
+`signoff/pending` holds one row: the DRC marker below.
 
-- DRC coverage: the deck judges 75 of the die's 374 windows a run, drawn by a seed. Route run 13 rebuilt
-  the release's GDS (`make gds THREADS=8` from an empty build folder, the same stage figures as route runs
-  11 and 12) and ran thirteen draws on it (`--seed`), all passing; `scripts/drc_windows.py` places 267
-  distinct windows of 374 and fails on four files it cannot place (`runs/drc_13.rst`). The other 107
-  windows, along the die's edges and over the macro columns, were not judged, since a draw seldom takes
-  them. The count of 273 in route run 12's record was made by an earlier way of placing window files
-  that misplaces sparse windows, and is not relied on.
-- Hold at FF is +2.0 ps, at a decoder macro's write-data pin, on the macros' typical-only timing views,
-  so the figure is an estimate. The Liberty models read -6.4 ps of hold on the `s_axi_*` inputs at FF,
-  where the netlist reads +1.7 ps; the port report prints it and does not fail on it.
-- The flow repeats exactly on one machine at a fixed thread count, and not always across machines (see
-  the release table above).
-- The sign-off counts 1,772 excepted endpoints on route run 11 against 3,216 on route run 09, with the
-  same seven exceptions; which endpoints left them was not traced.
-- Power: 86.1 mW at the throughput workload, 73.5 mW of it in the macros' models, which are typical-only
+- DRC: one V1.S.2 marker at (110.27, 133.01) um on route run 17, a router VIA12 of `clkfeed_4_net` 18.4 nm
+  from the corner of a pin cut of an ICGx5p33DC clock gate (23 nm asked). The ECO stage's guard found it and
+  blocked it after the first detailed routing, but the rerouted net kept the via; the likely cause is that
+  the router's pin access was made before the obstruction. The obstruction belongs before the ECO stage's
+  first detailed routing; that was not run (`runs/route_17.rst`).
+- Clock insertion: the core clock reaches its latest register at 351.9 ps at SS, 1.9 ps over the
+  specification's 350 ps, and its skew is 79.9 ps of 80 (route run 11: 332.1 and 69.2 ps with the same
+  clock-tree flow); the cause was not traced.
+
+- The NAK rule "each number is NAKed at most once between two expiries" (interface, Receiving rules 2)
+  does not hold when a gap NAK is still waiting to leave at an expiry: it leaves after the expiry, the
+  expiry has cleared its bit, and the gap rule NAKs the number again in the new period. The bench shows it
+  with `+test=ack_turn +gap_period=2 +gaps=4` (also 2 and 5, 3 and 4), which fails with "NAK 4 twice
+  within 2 cycles, with no timer expiry between"; these settings are not in the sign-off's list of runs,
+  and the RTL is unchanged. The requirements do not state the rule, and the far transmitter resends a
+  number twice at worst.
+- Bench runs of the four receive-path mends, and what they do not show: `word_cut`'s case with a second
+  group that names the same flit slot can only end as a duplicate, so it passes on the RTL before the
+  mends as well; `window_edge` asks only for some ACK after the duplicate, and ACKs come anyway as `next`
+  moves; the 40-cycle ACK bound of `ack_turn` and the 16- and 12-cycle bounds of `decoder_busy` are
+  margins around measured values, not specified figures; `decoder_busy`'s second group converges in one
+  layer, not two.
+- Mutant survivors 25, 96 and 98 change no output (`runs/mutants_02.rst`, where 98 is numbered 97), nor
+  does survivor 97, a store command let through while its own words still arrive, which cannot happen
+  (`runs/mutants_03.rst`). Both are readings of the RTL, not proofs by a tool.
+- DRC coverage: the deck judges 75 of the die's 374 windows a run, drawn by a seed. The thirteen further
+  draws on release 1.1's GDS (`runs/drc_13.rst`) judged 267 distinct windows of that layout; on this
+  release's GDS only the sign-off's own draw was run.
+- The ECO stage's guard of V1 cuts covers router cuts beside a cell pin's V1; two router cuts diagonally
+  within the deck's corner spacing of each other are not searched for, and the sign-off's draws have not
+  shown one.
+- The detailed router did not repeat itself between route runs 14 and 15, whose inputs and earlier stages
+  were equal (routed setup 13.5 against 12.2 ps), with other runs beside them on the machine. Release 1.1's
+  route runs 11, 12 and 13 had repeated exactly.
+- The sign-off counts fewer excepted endpoints than route run 09 did (1,776 on route run 17 and 1,772 on route run 11 against 3,216,
+  with the same seven exceptions); which endpoints left them was not traced.
+- Hold at FF is +2.1 ps, at the flit buffer macro's write-data pin, on the macros' typical-only timing
+  views, so the figure is an estimate.
+- Power: 86.0 mW at the throughput workload, 73.4 mW of it in the macros' models, which are typical-only
   abstracts; the figure is an estimate.
