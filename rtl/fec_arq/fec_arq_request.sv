@@ -197,13 +197,14 @@ module fec_arq_request (
     end
   end
 
-  // The timer opens a new period, so its own request is not masked by the old bits
+  // The timer opens a new period, so its own request is not masked by the old bits. A bit still pending
+  // and not picked in the expiry cycle leaves after the expiry, so it counts as NAKed in the new period.
   always_ff @(posedge clk) begin
     if (reset) begin
       nak_done    <= '0;
       nak_pending <= '0;
     end else if (timer_expired) begin
-      nak_done    <= request_set & ~leaving;
+      nak_done    <= (request_set | (nak_pending & ~pick_clear)) & ~leaving;
       nak_pending <= (nak_pending | request_set) & ~pick_clear & ~leaving;
     end else begin
       nak_done    <= (nak_done | request_set) & ~leaving;
