@@ -198,7 +198,8 @@ Egress
 
 A word moves when ``eg_valid`` and ``eg_ready`` are both 1. While ``eg_valid`` is 1 and ``eg_ready`` is 0,
 ``eg_valid``, ``eg_data`` and ``eg_last`` hold. Flits leave in sequence order, each exactly once, eight
-words each. With ``eg_ready`` held at 1 a flit's eight words leave in consecutive cycles, and at least seven
+words each. With ``eg_ready`` held at 1 a flit's eight words leave in consecutive cycles, except that each
+word that ingress or the drain writes into the flit buffer meanwhile adds one idle cycle, and at least seven
 idle cycles separate two flits. ``eg_ready`` may stay low for any time. The block then stops delivering, and
 groups go on being stored while their slots are free.
 
@@ -261,8 +262,9 @@ and ``FLITS``, ``next`` and ``SLOT_FULL`` take it as an event of that cycle (sec
    window. When a good group is stored above ``next`` with lower numbers missing, and when ``next`` has not
    moved for ``NAK_PERIOD`` cycles, the missing numbers are NAKed, skipping numbers of groups still in
    decoding. Each number is NAKed at most once between two expiries of the ``NAK_PERIOD`` timer. An expiry
-   clears the NAK bits, so a number NAKed just before it may be NAKed again right after it, and the gap
-   NAKs start again from the lowest gap. With a period shorter than the burst of gap NAKs, higher gaps are
+   clears the NAK bits of the numbers already sent, so a number NAKed just before it may be NAKed again right
+   after it, and the gap NAKs start again from the lowest gap; a NAK still waiting at the expiry leaves after
+   it and counts in the new period. With a period shorter than the burst of gap NAKs, higher gaps are
    NAKed only as lower ones are filled. When the timer expires it also asks for the ACK again.
    The NAK of ``next`` leaves ``arq_req_*`` ``NAK_PERIOD`` + 4 cycles after the cycle in which the last word
    of the flit that moved ``next`` is taken, and again every ``NAK_PERIOD`` cycles while ``next`` stays. A
