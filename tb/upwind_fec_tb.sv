@@ -2916,6 +2916,194 @@ module upwind_fec_tb;
     check_status_idle();
   endtask
 
+  // Gap NAKs across expiries of the NAK timer (Receiving rules 2: each number at most once between two
+  // expiries). With eg_ready at 1, the good group for n - 1 is delivered and the last word of its flit taken
+  // in cycle L, so next is n. Groups n to n + gaps - 1 never reach the DSP stream, and a good group for
+  // n + gaps arrives with its first beat in cycle L + offset, its 36 beats back to back, and is stored. The
+  // first case is NAK_PERIOD 4 written before the group for n - 1 is sent, 5 gaps, offset 16. Then come all
+  // cases of NAK_PERIOD 4 and 5, written before that group or after its flit, 4 and 5 gaps, offsets 12 to 20.
+  // The far end hears no request for NAK_WATCH cycles from L, so the gaps stay and their NAKs run for about
+  // 240 cycles, while the bench's NAK monitor fails a number NAKed twice between two expiries. A case also
+  // fails when the NAK of n does not leave at the first expiry after L (L + NAK_PERIOD + 4 with the period
+  // written before), when no gap above n is NAKed, or when the stimulus was not as meant. Copies of the gaps
+  // then bring the link back with the timer off.
+  localparam int NAK_WATCH = 300;
+
+  task automatic nak_expiry_case(input int period, input int gaps, input bit after, input int offset,
+                                 output int gap_naks);
+    int number;
+    int top;
+    int slot;
+    int taken;
+    int start;
+    int groups;
+    int unsigned seen;
+    int last_expiry;
+    int first_expiry;
+    int expiries;
+    int naks;
+    int next_naks;
+    int first_next_nak;
+    bit on_time;
+    string written;
+    written = "before";
+    if (after) begin
+      written = "after";
+    end
+    number = ftx_next;
+    top = number + gaps + 1;
+    if (sb_next != number || ftx_base != number || group_beat < group_length) begin
+      fail($sformatf("nak_expiry: link not idle before the case of %0d (next %0d, window base %0d)", number,
+                     sb_next, ftx_base));
+    end
+
+    // The far end hears no request from here to the end of the watch
+    l_timer = 1 << 30;
+    if (!after) begin
+      axi_write(REG_NAK_PERIOD, period);
+      wait_cycles(20);
+    end
+    ftx_hold = number + 1;
+    wait_group_sent(number);
+    // No other group, control groups included, until the one for top
+    force_start_cycle = 1 << 30;
+    groups = expect_groups;
+    wait (sb_next > number);
+    taken = sb_delivery_cycle[number];
+
+    // The DSP driver numbers a beat by the cycle that plans it, one before the cycle in which L is counted
+    start = taken + offset - 1;
+    force_start_cycle = start;
+    for (int index = number + 1; index < top; index++) begin
+      // Sent by the far transmitter and lost whole on the line
+      slot = index % WINDOW;
+      ftx_codeword[slot] = new_codeword(index);
+      history[index] = ftx_codeword[slot];
+      ftx_copies[slot] = 0;
+    end
+    ftx_next = top;
+    ftx_hold = top + 1;
+    if (after) begin
+      fork
+        axi_write(REG_NAK_PERIOD, period);
+      join_none
+    end
+
+    // Watch: at most one request a cycle, so each NAK and expiry is seen here
+    seen = observed_naks;
+    last_expiry = expiry_last;
+    first_expiry = -1;
+    first_next_nak = -1;
+    expiries = 0;
+    naks = 0;
+    next_naks = 0;
+    gap_naks = 0;
+    on_time = 1'b0;
+    while (int'(cycle) < taken + NAK_WATCH) begin
+      wait_cycles(1);
+      if (expiry_last != last_expiry) begin
+        last_expiry = expiry_last;
+        expiries++;
+        if (first_expiry < 0 && (after || last_expiry == taken + period + TIMER_TO_PORT)) begin
+          first_expiry = last_expiry;
+        end
+      end
+      if (observed_naks != seen) begin
+        seen = observed_naks;
+        naks++;
+        if (last_nak_seq == number + 1) begin
+          next_naks++;
+          first_next_nak = first_next_nak < 0 ? int'(cycle) : first_next_nak;
+          on_time |= int'(cycle) == first_expiry;
+        end else if (seq_distance(last_nak_seq, number + 1) < gaps) begin
+          gap_naks++;
+        end
+      end
+    end
+    $display("nak_expiry: NAK_PERIOD %0d written %s next moves, %0d to %0d missing, %0d from L + %0d: NAK of %0d first at L + %0d, %0d expiries, %0d NAKs (%0d of %0d, %0d of the gaps above it) in %0d cycles",
+             period, written, number + 1, top - 1, top, offset, number + 1,
+             first_next_nak < 0 ? -1 : first_next_nak - taken, expiries, naks, next_naks, number + 1, gap_naks,
+             NAK_WATCH);
+
+    // The watch ran as meant
+    if (!end_cycle_of.exists(top) || end_cycle_of[top] != start + COLUMNS - 1 || expect_groups != groups + 1) begin
+      fail($sformatf("nak_expiry: group %0d not alone from cycle %0d to %0d", top, start, start + COLUMNS - 1));
+    end
+    if (sb_next != number + 1 || !timer_known) begin
+      fail($sformatf("nak_expiry: next moved or the timer was not known during the watch of %0d", number + 1));
+    end
+    if (first_expiry < 0 || !on_time) begin
+      fail($sformatf("nak_expiry: no NAK of %0d at the first expiry after L = %0d%s", number + 1, taken,
+                     first_expiry < 0 ? "" : $sformatf(" (cycle %0d)", first_expiry)));
+    end
+    if (gap_naks == 0) begin
+      fail($sformatf("nak_expiry: no NAK of %0d to %0d, the watch did not run as meant", number + 2, top - 1));
+    end
+
+    // Timer off, the requests of the watch dropped, copies of the gaps
+    wait (axi_done >= axi_issued);
+    axi_write(REG_NAK_PERIOD, 0);
+    wait_cycles(20);
+    l_nak.delete();
+    l_timer = 0;
+    for (int index = number + 1; index < top; index++) begin
+      inject(INJECT_COPY, index, 0);
+    end
+    wait (sb_next > top && ftx_base == ftx_next && ftx_resend.size() == 0 && inject_kind.size() == 0 &&
+          group_beat >= group_length);
+    wait_cycles(20);
+  endtask
+
+  task automatic run_nak_expiry();
+    int case_period [$];
+    int case_gaps [$];
+    bit case_after [$];
+    int case_offset [$];
+    int total;
+    int gap_naks;
+    int least;
+    case_period.push_back(4);
+    case_gaps.push_back(5);
+    case_after.push_back(1'b0);
+    case_offset.push_back(16);
+    for (int period = 4; period <= 5; period++) begin
+      for (int after = 0; after <= 1; after++) begin
+        for (int gaps = 4; gaps <= 5; gaps++) begin
+          for (int offset = 12; offset <= 20; offset++) begin
+            if (period != 4 || after != 0 || gaps != 5 || offset != 16) begin
+              case_period.push_back(period);
+              case_gaps.push_back(gaps);
+              case_after.push_back(after[0]);
+              case_offset.push_back(offset);
+            end
+          end
+        end
+      end
+    end
+    total = 0;
+    foreach (case_gaps[k]) begin
+      total += case_gaps[k] + 2;
+    end
+
+    valid_mode = 1;
+    axi_write(REG_NAK_PERIOD, 0);
+    ftx_hold = 0;
+    start_traffic(total);
+    // No local groups: the local direction carries the block's requests alone
+    l_limit = 0;
+    least = 1 << 30;
+    foreach (case_period[k]) begin
+      nak_expiry_case(case_period[k], case_gaps[k], case_after[k], case_offset[k], gap_naks);
+      least = gap_naks < least ? gap_naks : least;
+    end
+    ftx_hold = 1 << 30;
+    wait_link_idle();
+    check_counters(1'b1);
+    check_status_idle();
+    $display("nak_expiry: %0d cases of %0d cycles, at least %0d gap NAKs in each, no number NAKed twice between two expiries",
+             case_period.size(), NAK_WATCH, least);
+  endtask
+
   // Scenario from a case file, one step a line: action [63:56], a [55:40], b [39:24], c [23:0]
   localparam int STEP_END = 0;
   localparam int STEP_TRAFFIC = 1;
@@ -3236,6 +3424,7 @@ module upwind_fec_tb;
       "ack_turn": run_ack_turn();
       "window_edge": run_window_edge();
       "decoder_busy": run_decoder_busy();
+      "nak_expiry": run_nak_expiry();
       default: fail({"unknown test ", name});
     endcase
   endtask
@@ -3249,7 +3438,7 @@ module upwind_fec_tb;
       run_name = "workload";
     end
     case (run_name)
-      "receive_path": parts = '{"word_cut", "ack_turn", "window_edge", "decoder_busy"};
+      "receive_path": parts = '{"word_cut", "ack_turn", "window_edge", "decoder_busy", "nak_expiry"};
       "resets": parts = '{"core_reset", "axi_reset"};
       default: parts = '{run_name};
     endcase

@@ -142,13 +142,15 @@ folder; every result is rebuilt from the committed files.
   specification's 350 ps, and its skew is 79.9 ps of 80 (route run 11: 332.1 and 69.2 ps with the same
   clock-tree flow); the cause was not traced.
 
-- The NAK rule "each number is NAKed at most once between two expiries" (interface, Receiving rules 2)
-  does not hold when a gap NAK is still waiting to leave at an expiry: it leaves after the expiry, the
-  expiry has cleared its bit, and the gap rule NAKs the number again in the new period. The bench shows it
-  with `+test=ack_turn +gap_period=2 +gaps=4` (also 2 and 5, 3 and 4), which fails with "NAK 4 twice
-  within 2 cycles, with no timer expiry between"; these settings are not in the sign-off's list of runs,
-  and the RTL is unchanged. The requirements do not state the rule, and the far transmitter resends a
-  number twice at worst.
+- The NAK rule "each number is NAKed at most once between two expiries" (interface, Receiving rules 2) did
+  not hold in release 1.2's RTL when a gap NAK was still waiting to leave at an expiry: it left after the
+  expiry, the expiry had cleared its bit, and the gap rule NAKed the number again in the new period. The RTL
+  of 83a89c0 counts such a NAK in the new period; the layout of route run 17 and its sign-off are of the RTL
+  before that change. Part `nak_expiry` of the bench run `receive_path` stores a good group above four or
+  five missing numbers 12 to 20 cycles after the flit that moved `next`, at `NAK_PERIOD` 4 and 5 written
+  before or after `next` moves, and watches each of its 72 cases for 300 cycles with the bench's NAK
+  monitor. It fails on the RTL before the change ("NAK 63 twice within 2 cycles, with no timer expiry
+  between") and passes on the RTL of 83a89c0.
 - Bench runs of the four receive-path mends, and what they do not show: `word_cut`'s case with a second
   group that names the same flit slot can only end as a duplicate, so it passes on the RTL before the
   mends as well; `window_edge` asks only for some ACK after the duplicate, and ACKs come anyway as `next`
