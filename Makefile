@@ -45,9 +45,9 @@ $(STAMPS)/cts: $(FLOW_DIR)/4_place.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/4_place.odb flow/cts.tcl flow/clock_gates.tcl flow/clock_balance.tcl flow/stage.tcl \
 	  flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/route: $(FLOW_DIR)/5_cts.odb FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
+	@scripts/stamp $@ $(FLOW_DIR)/5_cts.odb flow/route.tcl flow/via_guard.tcl flow/stage.tcl flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/eco: $(FLOW_DIR)/6_route.odb FORCE
-	@scripts/stamp $@ $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/6_route.odb flow/eco.tcl flow/port_hold_fast.tcl flow/stage.tcl \
+	@scripts/stamp $@ $(FLOW_DIR)/6_grt.odb $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route_v1.txt flow/eco.tcl flow/via_guard.tcl flow/port_hold_fast.tcl flow/stage.tcl \
 	  flow/settings.tcl $(wildcard constraints/*.sdc)
 $(STAMPS)/finish: $(FLOW_DIR)/7_eco.odb FORCE
 	@scripts/stamp $@ $(FLOW_DIR)/7_eco.odb flow/finish.tcl flow/stage.tcl flow/settings.tcl
@@ -93,7 +93,7 @@ cts: $(FLOW_DIR)/5_cts.odb
 # Global and detailed routing
 $(FLOW_DIR)/6_route.odb: $(STAMPS)/route
 	$(OPENROAD) -log $(LOGS)/6_route.log flow/route.tcl > /dev/null
-	@grep -E '^route: .*(WNS|done)' $(LOGS)/6_route.log
+	@grep -E '^route: .*(WNS|done|via guard)' $(LOGS)/6_route.log
 route: $(FLOW_DIR)/6_route.odb
 
 # Scripted ECO on the routed database. It runs alone in the sequence, and each of its

@@ -480,6 +480,11 @@ which is a register output. This
 - Free registers get a BUFx3 of about the same delay as a gate clone, in clusters of the same size. The
   clones are SLVT ICGx3 and the free registers' buffers LVT BUFx3, one flavour faster than the first
   choice, which took about 9 ps off the insertion delay from the north-east corner.
+- The decoder's macro row is a wall across the die, and the tree builder legalizes a branch buffer that
+  falls inside it to the row's nearer edge, whatever side its latest registers lie on. Each builder buffer
+  that drives only builder buffers and has a register within 10 ps of the latest behind it is moved to the
+  place that makes that register earliest on a wire-length estimate, without making any register earlier
+  than the block's earliest (``straighten_tree`` in ``flow/clock_gates.tcl``).
 - The divider's gate stays whole and heads its own small tree. It is hung on the core tree net that brings
   the AXI registers to the core registers' mean arrival.
 - Each macro has a clock driver of its own beside its clock pins (two pins of a regfile take 50 fF): its
@@ -569,17 +574,18 @@ own, while the ECO session holds the slow and the fast corner and names one regi
 each extraction a session of the fast corner alone (``flow/port_hold_fast.tcl``) reads every input port's
 hold, and the stage buffers at its pin each port under the 5 ps hold margin. The technology LEF gives V1 a
 single spacing of 18 nm, while the deck asks 23 nm corner to corner between two V1 cuts with M2 end caps
-(V1.S.2) and 30 nm between two without. So after each detailed routing every router V1 cut within 30 nm of
-the corner of a cell pin's V1 cut gets a V1 obstruction, and its net is routed again. Route run 14 showed
-one miss of each kind at sign-off: -1.8 ps of hold from ``scan_in[13]``, and a V1.S.2 marker at a clock
-gate's pin.
+(V1.S.2) and 30 nm between two without. The route stage lists every router V1 cut within 30 nm of the
+corner of a cell pin's V1 cut (``flow/via_guard.tcl``), and the ECO stage, which repeats that routing from
+the same global routing, puts a V1 obstruction over each listed cut before its first detailed routing, when
+the router makes its pin access. A cut found after a later routing gets an obstruction too, and its net is
+routed again in the next round. The obstructions are taken out before the database is written.
 
 RTL freeze
 ----------
 
 The RTL was frozen at commit d3ee2fa, after route run 03 went through the whole sign-off with the bench,
 coverage, equivalence and gate simulation passing. A later RTL change needs a reason from a report, a review
-or a failing test, and CI runs coverage. Three changes have had one since: the decoder's registered
-branch-clock enable (d397063, a timing report), the flit counted as a core reset begins (6596e1e) and the four
-receive-path mends (a8ba960), the last two each with a bench run that fails before the change. Release 1.2
-has the RTL of a8ba960. The outline was fixed with the freeze (see Floorplan).
+or a failing test, and CI runs coverage. Four changes have had one since: the decoder's registered
+branch-clock enable (d397063, a timing report), the flit counted as a core reset begins (6596e1e), the four
+receive-path mends (a8ba960) and a NAK still waiting at a timer expiry counted in the new period (83a89c0),
+the last three each with a bench run that fails before the change. The outline was fixed with the freeze (see Floorplan).

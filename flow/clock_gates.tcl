@@ -487,3 +487,243 @@ proc buffer_test_enables {keep} {
   }
   puts "clock gates: [llength $nets] test-enable nets of the gates, $pins pins, $count buffers"
 }
+
+# Upper tree buffers placed for the latest sink
+# The tree builder places a branch buffer where its level of the tree branches, and legalizes it. The
+# decoder's macro row, with hard blockages between its macros, is a wall 34 um tall across the die, so a
+# branch point inside it goes to the row's nearer edge, whichever side its latest registers lie on; a
+# branch buffer at the north edge then drives the check-node array's leaf buffers south of the row over
+# some 43 um. Each builder buffer that drives only other builder buffers, and has a register within 10 ps
+# of the block's latest behind it, moves, top down, to the place that makes that latest register earliest.
+# For each load the estimate is the Manhattan path from the driver's output pin through the buffer, at
+# 0.2 ps/um (a branch stage's delay grew by 7.6 ps over 42 um at placement estimates), plus the latency
+# from the load's input to its latest register. Places that overlap a macro or a hard placement blockage
+# are left out, and among equal places the one nearest the old place is taken. A move may make the
+# earliest register behind the buffer earlier only while it stays, by the same estimate, at or after the
+# block's earliest register, since the early branches set the skew's low end and the input ports' setup,
+# whose budgets count from the mean register. Leaf buffers keep the builder's place at the centre of
+# their gates and registers.
+set straighten_ps_per_um 0.2
+set straighten_window_ps 10.0
+
+# Arrival of the earliest and the latest register behind a clock net, per net name. Macros are left out: their buffers and
+# gate clones hang on leaf nets only until feed_macro_drivers feeds them ahead of the registers.
+proc subtree_span {net} {
+  global subtree_span_cache
+  set name [$net getName]
+  if {[info exists subtree_span_cache($name)]} {
+    return $subtree_span_cache($name)
+  }
+  set earliest ""
+  set latest ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set span {}
+    if {[string match BUFx* $master] || [string match ICG* $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        set span [subtree_span [$output getNet]]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "clock gates: no timing pin for [$inst getName]"
+      }
+      set value [pin_arrival $pin]
+      if {$value ne ""} {
+        set span [list $value $value]
+      }
+    }
+    if {[llength $span] == 2 && [lindex $span 0] ne ""} {
+      lassign $span low high
+      if {$earliest eq "" || $low < $earliest} {
+        set earliest $low
+      }
+      if {$latest eq "" || $high > $latest} {
+        set latest $high
+      }
+    }
+  }
+  set subtree_span_cache($name) [list $earliest $latest]
+  return [list $earliest $latest]
+}
+
+proc subtree_latest {net} {
+  return [lindex [subtree_span $net] 1]
+}
+
+proc subtree_earliest {net} {
+  return [lindex [subtree_span $net] 0]
+}
+
+proc straighten_tree {root_name} {
+  global straighten_ps_per_um straighten_window_ps subtree_span_cache
+  array unset subtree_span_cache
+  update_arrivals
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set block_latest [subtree_latest [$block findNet $root_name]]
+  set block_earliest [subtree_earliest [$block findNet $root_name]]
+  set rate [expr {$straighten_ps_per_um / double($dbu)}]
+  set step [expr {2 * $dbu}]
+  set halo [expr {$dbu}]
+  set walls {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend walls [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend walls [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  set gain 0.0
+  set report {}
+  set queue [list [$block findNet $root_name]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      lappend queue $out
+      set name [$inst getName]
+      if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
+        continue
+      }
+      # Only buffers with a register within the window of the latest one behind them move, so that the
+      # early branches, which set the skew's low end and the input ports' setup, keep their arrivals
+      if {[subtree_latest $out] eq "" || [subtree_latest $out] < $block_latest - $straighten_window_ps} {
+        continue
+      }
+      # Each load's place and the latency from its input to its latest sink
+      set loads {}
+      set upper 1
+      foreach load [$out getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {![string match clkbuf_* [$load_inst getName]]} {
+          set upper 0
+          break
+        }
+        set input [pin_arrival [sta::find_pin [$load_inst getName]/A]]
+        lassign [subtree_span [[$load_inst findITerm Y] getNet]] earliest latest
+        if {$input eq "" || $latest eq ""} {
+          error "clock gates: no arrival at or behind [$load_inst getName]"
+        }
+        lassign [$load getAvgXY] found lx ly
+        lappend loads [list $lx $ly [expr {$latest - $input}] [expr {$earliest - $input}]]
+      }
+      if {!$upper || ![llength $loads]} {
+        continue
+      }
+      # Driver output pin, the buffer's pin offsets from its origin
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found dx dy
+      } else {
+        set pin_box [[$block findBTerm $root_name] getBBox]
+        set dx [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set dy [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      }
+      lassign [$inst getLocation] ox oy
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      lassign [$iterm getAvgXY] found ax ay
+      lassign [[$inst findITerm Y] getAvgXY] found yx yy
+      set in_dx [expr {$ax - $ox}]; set in_dy [expr {$ay - $oy}]
+      set out_dx [expr {$yx - $ox}]; set out_dy [expr {$yy - $oy}]
+      # Candidate origins: the breakpoints of the path lengths and a 2 um grid over their box
+      set xs [list $ox [expr {$dx - $in_dx}]]
+      set ys [list $oy [expr {$dy - $in_dy}]]
+      foreach load $loads {
+        lappend xs [expr {[lindex $load 0] - $out_dx}]
+        lappend ys [expr {[lindex $load 1] - $out_dy}]
+      }
+      set xs [lsort -integer -unique $xs]
+      set ys [lsort -integer -unique $ys]
+      for {set x [lindex $xs 0]} {$x < [lindex $xs end]} {incr x $step} { lappend xs $x }
+      for {set y [lindex $ys 0]} {$y < [lindex $ys end]} {incr y $step} { lappend ys $y }
+      set head [expr {abs($dx - $ox - $in_dx) + abs($dy - $oy - $in_dy)}]
+      set now_earliest 1e9
+      foreach load $loads {
+        lassign $load lx ly behind ahead
+        set value [expr {$rate * ($head + abs($lx - $ox - $out_dx) + abs($ly - $oy - $out_dy)) + $ahead}]
+        if {$value < $now_earliest} {
+          set now_earliest $value
+        }
+      }
+      set own_earliest [subtree_earliest $out]
+      set best ""
+      foreach x [lsort -integer -unique $xs] {
+        foreach y [lsort -integer -unique $ys] {
+          set blocked 0
+          foreach box $walls {
+            lassign $box bx0 by0 bx1 by1
+            if {$x + $width > $bx0 && $x < $bx1 && $y + $height > $by0 && $y < $by1} {
+              set blocked 1
+              break
+            }
+          }
+          if {$blocked && ($x != $ox || $y != $oy)} {
+            continue
+          }
+          set head [expr {abs($dx - $x - $in_dx) + abs($dy - $y - $in_dy)}]
+          set latest 0.0
+          set earliest 1e9
+          foreach load $loads {
+            lassign $load lx ly behind ahead
+            set path [expr {$rate * ($head + abs($lx - $x - $out_dx) + abs($ly - $y - $out_dy))}]
+            if {$path + $behind > $latest} {
+              set latest [expr {$path + $behind}]
+            }
+            if {$path + $ahead < $earliest} {
+              set earliest [expr {$path + $ahead}]
+            }
+          }
+          set shift [expr {abs($x - $ox) + abs($y - $oy)}]
+          if {$x == $ox && $y == $oy} {
+            set now $latest
+          } elseif {$earliest < $now_earliest && $own_earliest + $earliest - $now_earliest < $block_earliest} {
+            continue
+          }
+          if {$best eq "" || $latest < [lindex $best 0] - 1e-6 || (abs($latest - [lindex $best 0]) <= 1e-6 && $shift < [lindex $best 1])} {
+            set best [list $latest $shift $x $y]
+          }
+        }
+      }
+      lassign $best latest shift x y
+      if {$now - $latest >= 1.0} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        set gain [expr {$gain + $now - $latest}]
+        lappend report [format "%s %.1f ps over %.1f um" $name [expr {$now - $latest}] [expr {double($shift) / $dbu}]]
+      }
+    }
+  }
+  puts [format "clock gates: %d upper tree buffers moved for their latest sink, %.1f ps earlier in all (estimate)" $moved $gain]
+  foreach line $report {
+    puts "clock gates: moved $line"
+  }
+}

@@ -191,6 +191,9 @@ estimate_parasitics -placement
 # Gated branches
 set dbu [$block getDbUnitsPerMicron]
 source flow/clock_balance.tcl
+straighten_tree core_clk
+detailed_placement
+estimate_parasitics -placement
 upsize_slow_clock_cells 75.0
 report_domains "built"
 balance_gates [list $axi_gate]

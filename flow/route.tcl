@@ -68,6 +68,18 @@ puts "route: $markers router violations"
 check_antennas -report_file $flow_dir/reports/antenna_route.rpt
 write_db $flow_dir/6_route.odb
 
+# Router V1 cuts beside a cell pin's V1, listed for the ECO stage, which blocks them before it repeats
+# this routing (flow/via_guard.tcl)
+set block [ord::get_db_block]
+source flow/via_guard.tcl
+set guard_found [via_guard_find]
+via_guard_write $guard_found $flow_dir/6_route_v1.txt
+puts "route: via guard: [expr {[llength $guard_found] / 2}] V1 cuts beside a pin's V1"
+foreach {name box} $guard_found {
+  puts [format "route: via guard: V1 cut of %s at (%.3f, %.3f) um" $name \
+    [expr {double([lindex $box 0]) / [$block getDbUnitsPerMicron]}] [expr {double([lindex $box 1]) / [$block getDbUnitsPerMicron]}]]
+}
+
 # Timing on extracted parasitics
 read_routed_parasitics $flow_dir/6_route.spef
 read_constraints

@@ -122,3 +122,13 @@ Figures
      -
      -
      - 64,096 and fill
+
+Static drop of the first grids
+------------------------------
+
+The sign-off's static drop check at SS on this routed database read 2.89% on VDD and 6.02% on VSS, against
+2.5% of 0.63 V. That first grid had straps alternating at 5.714 um and its VSS feed points 20 um east and
+north of the VDD points, so the channel-store column's VSS current crossed 20 um of M6 to its nearest point.
+The next grid, with each VSS point one strap step from its VDD point and six-strap buses at the feed lines,
+built on this routed database in place of the first, read 1.61% on VDD and 1.74% on VSS (10.1 and 11.0 mV,
+worst at ``u_decoder.u_vn_memory.g_macro[1]``). Route run 17 gives the figures of the present, thinner grid.
