@@ -237,9 +237,156 @@ proc report_worst_path {name} {
     -fields {fanout cap slew} -digits 4 > $flow_dir/reports/eco_worst_$name.txt
 }
 
+# Clock skew on the routed tree
+# The tree stage balances on M5 wire estimates, and routing moves the spread: route run 19's routing
+# read the core registers from 261.4 to 347.3 ps at SS against 275.7 to 341.8 ps on the estimates, the
+# earliest two behind a gate of two registers, so the own clock-tree check's 80 ps would fail. Each
+# clock cell (gate or buffer, at any level) behind which every register arrives more than the target
+# before the latest core register, and no macro hangs, is swapped to the next slower threshold flavour
+# (SLVT to LVT to RVT), one step a pass, for up to two passes. The flavours share their layout, so no wire changes; the repair rounds then see the new
+# clock arrivals.
+set skew_target 72.0
+
+proc core_register_arrivals {} {
+  sta::worst_slack_cmd max
+  set axi [lmap pin [all_registers -clock [get_clocks axi_clk] -clock_pins] { get_full_name $pin }]
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {$name in $axi} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path ne "NULL"} {
+      dict set arrivals $name [sta::time_sta_ui [$path arrival]]
+      set ::register_clock_pin($name) $pin
+    }
+  }
+  return $arrivals
+}
+
+proc report_core_skew {label} {
+  set values [lsort -real [dict values [core_register_arrivals]]]
+  puts [format "eco: %s core registers %.1f to %.1f ps at SS, skew %.1f ps" $label [lindex $values 0] \
+    [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
+}
+
+# Register clock pins behind a clock cell's output; a macro pin or any other load makes it empty
+proc clock_cell_registers {inst} {
+  global clock_cell_cache
+  set name [$inst getName]
+  if {[info exists clock_cell_cache($name)]} {
+    return $clock_cell_cache($name)
+  }
+  set master [$inst getMaster]
+  set output [$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+  set pins {}
+  set pure 1
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    set pure 0
+  } else {
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set load_master [[$load getMaster] getName]
+      if {[regexp {^(ICG|BUF)} $load_master]} {
+        set below [clock_cell_registers $load]
+        if {![llength $below]} {
+          set pure 0
+          break
+        }
+        lappend pins {*}$below
+      } elseif {[[$load getMaster] isBlock] || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} {
+        set pure 0
+        break
+      } else {
+        lappend pins [get_full_name [sta::find_pin "[$load getName]/CLK"]]
+      }
+    }
+  }
+  set clock_cell_cache($name) [expr {$pure ? $pins : {}}]
+  return $clock_cell_cache($name)
+}
+
+proc trim_clock_skew {target} {
+  global clock_cell_cache
+  set db [ord::get_db]
+  set swapped 0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    array unset clock_cell_cache
+    set arrivals [core_register_arrivals]
+    set latest [lindex [lsort -real [dict values $arrivals]] end]
+    set early {}
+    dict for {name arrival} $arrivals {
+      if {$arrival < $latest - $target} {
+        dict set early $name 1
+      }
+    }
+    # Clock cells on the way from each early register up the tree
+    set cells {}
+    dict for {name flag} $early {
+      set net [[sta::sta_to_db_pin $::register_clock_pin($name)] getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(ICG|BUF)} [[$inst getMaster] getName]] || [dict exists $cells [$inst getName]]} {
+          break
+        }
+        dict set cells [$inst getName] $inst
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        set net [$input getNet]
+      }
+    }
+    # Each cell whose registers are all early goes one flavour slower
+    set count 0
+    set cell_count 0
+    dict for {cell inst} $cells {
+      if {![regexp {^((?:ICG|BUF)\w+_ASAP7_75t_)(SL|L)$} [[$inst getMaster] getName] -> stem flavour]} {
+        continue
+      }
+      set pins [clock_cell_registers $inst]
+      if {![llength $pins]} {
+        continue
+      }
+      set all_early 1
+      foreach pin $pins {
+        if {![dict exists $early $pin]} {
+          set all_early 0
+          break
+        }
+      }
+      if {!$all_early} {
+        continue
+      }
+      set slower [$db findMaster ${stem}[expr {$flavour eq "SL" ? "L" : "R"}]]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $slower
+      incr count
+    }
+    puts "eco: skew pass $pass: $count clock cells one flavour slower, each with only registers earlier than [format %.1f [expr {$latest - $target}]] ps behind it"
+    incr swapped $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
 read_extracted_parasitics 6_route
 report_stage_timing "routed"
 report_worst_path routed
+report_core_skew "routed"
+if {[trim_clock_skew $skew_target] > 0} {
+  report_core_skew "after the flavour swaps"
+  report_stage_timing "after the flavour swaps"
+}
 set electrical [report_electrical "on extracted parasitics"]
 probe_port_hold 6_route
 set port_hold [report_port_hold "routed"]
@@ -444,5 +591,6 @@ via_guard_release
 
 write_db $flow_dir/7_eco.odb
 report_stage_timing "after the ECO"
+report_core_skew "after the ECO"
 report_electrical "after the ECO"
 report_port_hold "after the ECO"

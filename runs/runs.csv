@@ -33,3 +33,7 @@ route_15,868a091,route,12.2,0.0,-3.1,0,0,9041,58879,folded bench; from an empty 
 route_16,13ba8ab,place,,,,,,,,ECO port hold step; from an empty build folder; stopped by hand in placement
 route_14,0595b39,eco,,,,,,,,ECO stage again on route_14's routing with the port hold step and the first V1 guard: 26 port buffers; the guard kept finding the same cut; stopped by hand in round 3
 route_17,0d2a1f2,signoff,13.5,0.0,2.1,0,1,9061,59130,synthesis to routing from an empty build folder at 0595b39 and the ECO stage onward at 0d2a1f2; SIGNOFF FAIL on one V1.S.2 marker (28 passed); own clock-tree check fails on 351.9 ps core insertion; IR 2.16%
+route_18,98a2124,route,12.2,0.0,-3.1,0,0,9041,58879,build A: route run 17's inputs from an empty build folder; core clock 351.7 ps routed at the check-node array's far corner (probe); cause traced to one branch buffer legalized north of the decoder's macro row
+route_18,99865ff,route,41.5,0.0,-6.5,0,0,9031,58828,build B: release 1.1 from an empty build folder; the same corner 328.1 ps routed (probe)
+route_18,98a2124,route,24.3,0.0,-6.2,0,0,9038,58840,build C: build A with release 1.1's grid; 358.5 ps routed at the same corner (probe); the grid is not the cause
+route_18,47668ff,eco,7.6,0.0,2.5,,0,9061,59131,ECO stage of 47668ff on build A: V1 obstruction before the first detailed routing; no DRT-1231; 0 guarded cuts after the first routing and after round 1; not finished
