@@ -6,13 +6,11 @@ seven-metal stack: its signals and its power grid use M1 to M7, and nothing lies
 the block as a GDS, a LEF abstract, a netlist, parasitics, constraints and Liberty timing models, all built
 by ``make views`` from the final database.
 
-Release 1.1 (route run 11, build inputs of 99865ff) is the last signed-off release: its ``make signoff``
-from an empty build folder ended with SIGNOFF PASS (29 checks in both modes at SS, TT and FF, every net
-extracted with the seven-metal rules of ``flow/tech.py``), and ``signoff run --release`` on route run 12's
-repeat passed (31 checks). Release 1.2 (route run 17, build inputs of 0d2a1f2) mends four receive-path
-faults of the RTL and thins the M6 and M7 straps, and is not signed off: its sign-off fails on one DRC
-marker (V1.S.2 at a clock gate's pin) and the core clock's insertion is 351.9 ps against 350 ps. Release
-1.1 has the four faults that release 1.2 mends (specification, section RTL freeze). The measured figures
+Release 1.2 (route run 20, build inputs of ceacf7b) is signed off: its ``make signoff`` from an empty
+build folder ended with SIGNOFF PASS (29 checks in both modes at SS, TT and FF, every net extracted with
+the seven-metal rules of ``flow/tech.py``), and every own final check passed. It mends five faults of the
+receive path's RTL that release 1.1 (route run 11, build inputs of 99865ff, SIGNOFF PASS) has
+(specification, section RTL freeze), and thins the M6 and M7 straps. The measured figures
 stand in the section Figures of the current run, and the pin places in the table of pins, so that the
 text does not repeat them.
 
@@ -289,9 +287,9 @@ own parasitics of that run it agreed within 3 ps.
 A chip with its own drivers on the ``dsp_*`` inputs gets their hold as the budget driver gives it when its
 drivers are at least as slow as a ``BUFx2_ASAP7_75t_R``. With that driver and the sign-off's derates,
 plain OpenSTA reads +9.5 ps of hold at the ``dsp_*`` inputs at FF on route run 11's views. Without any
-driver the same inputs read +1.1 ps there and -2.2 ps on route run 17 (port report), because an ideal
-edge at the pin is faster than the budget assumes; the sign-off, with the budget driver, reads +2.1 ps at
-FF for the whole block on route run 17.
+driver the same inputs read +1.1 ps there and +2.9 ps on route run 20 (port report); an ideal edge at the
+pin is faster than the budget assumes, so that figure can fall below zero on another layout. The sign-off,
+with the budget driver, reads +3.9 ps at FF for the whole block on route run 20.
 
 The Liberty models time every port against ``core_clk``. ``axi_clk`` has no port, so the model is written
 with ``core_clk`` reaching the AXI registers through the divider's gate, and each ``s_axi_*`` arc counts
@@ -325,11 +323,11 @@ care:
 Figures of the current run
 --------------------------
 
-Every figure below is from route run 17 (runs table, route run 17 record), the layout of release 1.2,
+Every figure below is from route run 20 (runs table, route run 20 record), the layout of release 1.2,
 unless it names another run. Figures that rest on the macros' abstract, typical-only timing or assumed
 macro power are estimates.
 
-.. list-table:: Route run 17
+.. list-table:: Route run 20
    :header-rows: 1
 
    * - Figure
@@ -339,28 +337,29 @@ macro power are estimates.
      - 216.864 x 166.86 um (frozen outline)
      - Final database, abstract
    * - Clock insertion at SS, latest register
-     - 351.9 ps for ``core_clk`` (limit 350 ps, over), 303.2 ps for ``axi_clk`` (limit 420 ps)
+     - 347.7 ps for ``core_clk`` (limit 350 ps), 294.8 ps for ``axi_clk`` (limit 420 ps)
      - Own clock-tree check, extracted, 5% derate
    * - Register skew at SS
-     - 79.9 ps for ``core_clk`` (limit 80 ps), 14.6 ps for ``axi_clk``. The sign-off reads 72.4 ps.
+     - 77.2 ps for ``core_clk`` (limit 80 ps), 12.9 ps for ``axi_clk``. The sign-off reads 69.9 ps.
      - Own clock-tree check, sign-off
    * - Spread of the port registers' clock at SS
-     - 23.9 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
+     - 31.5 ps from the mean arrival of ``core_clk`` (limit 55.6 ps)
      - Sign-off
    * - Mean register arrival of ``core_clk``
-     - 265.5 ps at SS without a port driver. The sign-off, with a ``BUFx2_ASAP7_75t_R`` at the clock pin
-       and the 5% derate, reads 281.0, 223.0 and 192.4 ps at SS, TT and FF.
+     - 265.5 ps at SS without a port driver on route run 17's views (not read on route run 20's). The
+       sign-off, with a ``BUFx2_ASAP7_75t_R`` at the clock pin and the 5% derate, reads 280.0, 221.3 and
+       190.1 ps at SS, TT and FF.
      - Views, sign-off
    * - Clock-tree path arcs of the models
      - Route run 06: 218.9 to 312.5 ps at SS, 153.7 to 216.3 ps at FF
      - Liberty models, without derate
    * - Worst setup slack, functional mode
-     - +13.5 ps at SS, +199.1 ps at TT, +272.3 ps at FF; at SS from the decoder's branch-clock request
-       register to the enable of a cloned decoder clock gate
+     - +40.8 ps at SS, +189.4 ps at TT, +266.4 ps at FF; at SS from the ``eg_ready`` input to
+       ``u_flitbuf.read_index[1]``
      - Sign-off
    * - Worst hold slack, functional mode
-     - +25.4 ps at SS, +12.8 ps at TT, +2.1 ps at FF; at FF from an ingress word register to the flit
-       buffer macro's write-data pin (an estimate, since the macro's timing is typical only)
+     - +29.0 ps at SS, +15.5 ps at TT, +3.9 ps at FF; at FF from a check-node unit's index register to
+       ``u_decoder.final_index[287]``
      - Sign-off
    * - Worst slack, shift mode
      - Setup above +8.5 ns at every corner, hold as in the functional mode
@@ -369,22 +368,22 @@ macro power are estimates.
      - None at any corner
      - Sign-off
    * - Power at the workload (estimate)
-     - 86.0 mW, 73.4 mW of it in the macros' Liberty models
+     - 85.9 mW, 73.4 mW of it in the macros' Liberty models
      - Sign-off power check
    * - Static drop at SS (estimate)
-     - 2.16% (13.6 mV) on VDD, 1.74% (11.0 mV) on VSS, against 2.5%
+     - 2.22% (14.0 mV) on VDD, 1.75% (11.0 mV) on VSS, against 2.5%
      - Sign-off
    * - Strap share of the tracks over the core
      - 23.7% of M6, 23.9% of M7, a track counted as taken where a minimum wire on it would break the
        spacing that a strap's width asks
      - Own floorplan check
    * - Tracks that cross the block free in the abstract
-     - 939 of 2,607 on M6 (36.0%), 2,308 of 3,389 on M7 (68.1%)
+     - 985 of 2,607 on M6 (37.8%), 2,312 of 3,389 on M7 (68.2%)
      - Abstract check
    * - Worst port slack at SS, setup
-     - ``eg_ready`` +72.8 ps, ``arq_*`` +158.1 ps, ``scan_out`` +193.1 ps, every other group above +256 ps
+     - ``eg_ready`` +56.0 ps, ``arq_*`` +126.5 ps, ``scan_out`` +175.0 ps, every other group above +260 ps
      - Port report, netlist without port drivers
    * - Worst port slack at FF, hold
-     - ``dsp_*`` -2.2 ps, ``s_axi_*`` +2.8 ps, ``scan_in`` +3.9 ps, ``eg_ready`` +39.8 ps, outputs above
-       +49 ps, with an ideal edge at each input pin. The models read -5.2 ps on the ``s_axi_*`` inputs.
+     - ``dsp_*`` +2.9 ps, ``s_axi_*`` +3.6 ps, ``scan_in`` +7.3 ps, ``eg_ready`` +39.1 ps, outputs above
+       +49 ps, with an ideal edge at each input pin. The models read -3.9 ps on the ``s_axi_*`` inputs.
      - Port report, netlist without port drivers

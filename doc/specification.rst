@@ -453,12 +453,10 @@ the final database's grid (``scripts/power_sources.tcl``), and refuses a point t
 its rail. The sign-off's rebuilt check holds the committed list to that built one, so a floorplan change
 cannot leave the list off the straps.
 
-On route run 17 the grid reads 2.16% (13.6 mV) on VDD, at the clock macro beside the channel-store column,
-and 1.74% (11.0 mV) on VSS at SS, against 2.5%. On route run 01 the first grid (straps alternating at 5.714 um, VSS points 20 um east and north of the VDD
-points) read 2.89% on VDD and 6.02% on VSS at SS, because the channel-store column's VSS current crossed
-20 um of M6 to its nearest point. The next grid, built on that routed database in place of the first, read 1.61% on VDD and 1.74% on VSS (10.1 and 11.0 mV, worst at ``u_decoder.u_vn_memory.g_macro[1]``), against
-2.5% of 0.63 V at SS, 15.75 mV per rail. The feed current is budgeted from the power map, because the points
-beside the macros carry the most current.
+On route run 20 the grid reads 2.22% (14.0 mV) on VDD, at a cell beside the channel-store column, and 1.75%
+(11.0 mV) on VSS, at ``u_decoder.u_vn_memory.g_macro[1]``, at SS against 2.5% of 0.63 V, 15.75 mV per rail.
+The run records keep the figures of the earlier grids. The feed current is budgeted from the power map,
+because the points beside the macros carry the most current.
 
 Clock tree
 ~~~~~~~~~~
@@ -567,6 +565,12 @@ repeated routing gives the route stage's result exactly, at the stage's fixed th
 rewrites every wire of the database in its own order and drops the router's patches, so the stage copies
 each wire before an extraction and puts it back after (route run 09: the final DEF holds the router's
 wires, and the GDS holds every wire of the database).
+
+The tree stage balances on M5 wire estimates, and routing widens the spread of the core registers' arrivals
+by some 10 to 20 ps. After its first extraction the ECO stage therefore swaps each clock cell behind which
+every register arrives more than 72 ps before the latest core register, and no macro hangs, to the next
+slower threshold flavour (SLVT to LVT to RVT), one step a pass for up to two passes. The flavours share their
+layout, so no wire changes, and the repair rounds time the new arrivals.
 
 Two steps of the ECO stage follow the sign-off where the flow's session sees less. The port budgets count
 from the register at the mean clock arrival, which the sign-off names for each corner in a session of its

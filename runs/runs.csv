@@ -37,3 +37,5 @@ route_18,98a2124,route,12.2,0.0,-3.1,0,0,9041,58879,build A: route run 17's inpu
 route_18,99865ff,route,41.5,0.0,-6.5,0,0,9031,58828,build B: release 1.1 from an empty build folder; the same corner 328.1 ps routed (probe)
 route_18,98a2124,route,24.3,0.0,-6.2,0,0,9038,58840,build C: build A with release 1.1's grid; 358.5 ps routed at the same corner (probe); the grid is not the cause
 route_18,47668ff,eco,7.6,0.0,2.5,,0,9061,59131,ECO stage of 47668ff on build A: V1 obstruction before the first detailed routing; no DRT-1231; 0 guarded cuts after the first routing and after round 1; not finished
+route_19,47668ff,signoff,41.0,0.0,3.9,0,0,8939,59184,tree-stage branch placement and V1 guard before pin access; make signoff from an empty build folder; SIGNOFF PASS (29 passed); own clock-tree check fails on core skew 86.3 ps (insertion 347.7 ps)
+route_20,ceacf7b,signoff,40.8,0.0,3.9,0,0,8941,59203,release 1.2: make signoff from an empty build folder; ECO skew trim 86.0 to 76.8 ps; SIGNOFF PASS (29 passed); own final checks pass (insertion 347.7 ps, skew 77.2 ps); IR 2.22%
