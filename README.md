@@ -84,8 +84,8 @@ Figures come from route run 20 (build inputs of commit ceacf7b) unless the last 
 The test command is `make ci`. It runs the reference model's tests, the bench with coverage and mutants
 through `signoff`, the four-state reset check, the flow through placement with the flow, floorplan and scan
 checks, `signoff --early` on the placed block, and a scan flush through every chain, side by side where
-they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit 0d2a1f2 it took 342 s
-beside one ECO stage of 8 threads, and 785 s on commit 99865ff beside one flow run of 8 threads; synthesis and placement set its length.
+they are independent. It ends with a line `ci: N passed, M failed`. On a clean clone of commit fc546d6, through `.ci/run`, it
+took 503 s with nothing else running on the machine; synthesis and placement set its length.
 
 | Command | What it does |
 |---|---|
